@@ -1,0 +1,240 @@
+Interface of knn_scorer
+=======================
+
+This document gives what is seen at the ports and registers of ``knn_scorer``, fully enough to verify the block
+from outside. Edges are rising edges of ``clk`` unless an ``aclk`` edge is named. Because ``aclk`` is ``clk``
+divided by two and rises with every other rising edge of ``clk``, every ``aclk`` edge is also a ``clk`` edge, and
+we count both in ``clk`` edges. The block has eight lanes (``LANES`` = 8), so a pixel takes ``GROUPS`` = 8 cycles.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Side
+     - Function
+   * - ``clk``
+     - in
+     - south
+     - Core clock, 1.0625 GHz (941 ps).
+   * - ``rst_n``
+     - in
+     - south
+     - Core reset, synchronous to ``clk``, active low.
+   * - ``pix_valid``
+     - in
+     - west
+     - A pixel is offered.
+   * - ``pix_data[63:0]``
+     - in
+     - west
+     - Eight test-minus-reference channels, channel c in bits 8c+7:8c, two's complement.
+   * - ``pix_seg[4:0]``
+     - in
+     - west
+     - Segment code of the pixel (0 to 31).
+   * - ``pix_ready``
+     - out
+     - west
+     - The block takes the offered pixel at the next edge. Driven by a flop.
+   * - ``score_valid``
+     - out
+     - east
+     - A score is presented, for exactly one cycle per scored pixel.
+   * - ``score_dist[18:0]``
+     - out
+     - east
+     - Squared distance to the k-th nearest reference of the pixel's segment.
+   * - ``score_flag``
+     - out
+     - east
+     - Defect flag, set when ``score_dist`` is greater than the segment's threshold.
+   * - ``score_seg[4:0]``
+     - out
+     - east
+     - Segment code of the scored pixel.
+   * - ``aclk``
+     - in
+     - north
+     - Register-port clock, 531.25 MHz, ``clk`` divided by two upstream, rising with every other rising edge of
+       ``clk``.
+   * - ``s_axi_aresetn``
+     - in
+     - north
+     - Register-port reset, synchronous to ``aclk``, active low.
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - north
+     - AXI4-Lite slave, 16-bit byte address (``awaddr``, ``araddr``), 32-bit data, ``wstrb[3:0]``,
+       ``bresp[1:0]``, ``rresp[1:0]``. No PROT signals.
+   * - ``scan_en``
+     - in
+     - south
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - south
+     - Eight scan chains. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``aclk`` flops.
+
+Every output leaves a flop directly, and every input is registered in the first level of flops behind its pin.
+Output data (``score_dist``, ``score_flag``, ``score_seg``, ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_bresp``)
+hold the last transfer's value until the next one, and are zero after their domain's reset.
+
+Clocks at the pins
+------------------
+
+``aclk`` must arrive at its pin within 20 ps of ``clk`` at its pin, early or late. The block's timing is signed
+off with this 20 ps added to the setup and hold uncertainty of every path between the two clocks, in both
+directions. All paths between ``clk`` and ``aclk`` are timed as synchronous. The testbench drives both clocks from
+one time base.
+
+Pixel stream
+------------
+
+A pixel is transferred at a ``clk`` edge where ``pix_valid`` and ``pix_ready`` are both high. The block places no
+rule on ``pix_valid`` or ``pix_data`` between transfers. ``pix_ready`` is high after edge x only when all of these
+hold:
+
+* ``rst_n`` was sampled high at edges x, x-1 and x-2;
+* the register port's reset indicator (see `Resets`_) was clear before edge x;
+* no pixel was accepted at edges x-6 to x, so that accepted pixels are at least 8 cycles apart;
+* no reference-window request was outstanding before edge x. A request is outstanding from its handshake edge H
+  until the edge at which its response rises (see `Window accesses and pixels`_).
+
+With ``pix_valid`` held high, pixels are accepted every 8 cycles exactly, which is 133 Mpixel/s.
+
+Score stream
+------------
+
+A pixel accepted at edge e is scored at edge e+15: ``score_valid`` is high for the cycle after that edge, with the
+score on ``score_dist``, ``score_flag`` and ``score_seg``. The latency of 15 cycles is the same for every pixel,
+and scores leave in the order in which pixels were accepted. There is no back-pressure.
+
+The score is defined as follows. Let p\ :sub:`c` be channel c of the pixel and r\ :sub:`c` that of a reference, both
+signed 8-bit. The squared Euclidean distance is
+
+  d = sum over c = 0..7 of (p\ :sub:`c` - r\ :sub:`c`)\ :sup:`2`
+
+computed exactly (0 to 520,200). This is the ED\ :sup:`2` measure of *Digital Word-Parallel Associative Memory in
+180nm CMOS for Nearest Euclidean Distance Search Based on Distance Mapping into Clock-Number Domain*, section 2.
+The block forms d for the 64 references of the pixel's segment and sorts them ascending, equal values counted
+separately. ``score_dist`` is the k-th value of that list, where k = ``K_MINUS_1`` + 1 of the segment, which is
+the k-th nearest neighbour of *Digital Word-Parallel Low-Power Recognition SoC for Mobile Equipment Based on
+Nearest Euclidean Distance Search and KNN Classification*, section 2. ``score_flag`` is 1 when ``score_dist`` is
+greater than the segment's ``THRESHOLD``, and 0 when it is equal or less. ``score_seg`` is ``pix_seg`` of the
+pixel.
+
+The segment's k and threshold are those in force at the pixel's acceptance edge e: a register write whose
+handshake completes at ``aclk`` edge H applies to every pixel accepted at edge H or later, and to none accepted
+earlier.
+
+Register port
+-------------
+
+The port is an AXI4-Lite slave. It handles one access at a time. At an ``aclk`` edge where the port is idle, it
+takes a write if ``awvalid`` and ``wvalid`` are both high, otherwise a read if ``arvalid`` is high: a read and a
+write offered together are served write first. It then raises ``awready`` and ``wready`` (or ``arready``) for one
+cycle, so the handshake completes at the next ``aclk`` edge, which is the access's handshake edge H. The response
+(``bvalid`` or ``rvalid``) rises at H for a register access and later for a window access. The port is idle again
+once the response has been taken.
+
+A response is ``OKAY`` (0) or ``SLVERR`` (2). These accesses return ``SLVERR`` and have no effect: an address
+with bits 1:0 not zero, an address outside the map below, and a write to a read-only register. A read that
+returns ``SLVERR`` returns zero data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 54
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4B4E0801: bits 31:16 0x4B4E, bits 15:8 the lane count, bits 7:0 the revision.
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - Bits 15:0 ``SCORES``, the number of scores given since the core reset, modulo 65,536. Bit 16 ``BUSY``, a
+       pixel has been accepted and not yet scored. Other bits 0.
+   * - 0x0100 + 4s, s = 0..31
+     - ``SEGMENT[s]``
+     - RW
+     - Bits 18:0 ``THRESHOLD`` (reset 0x7FFFF), bits 25:24 ``K_MINUS_1`` (reset 0, k = 1). Other bits read 0
+       and ignore writes.
+   * - 0x8000 + 512s + 8r + 4h
+     - ``REFERENCE[s][r]``
+     - RW
+     - Reference r (0 to 63) of segment s (0 to 31). Half h = 0 holds channels 0 to 3 (channel c in bits
+       8c+7:8c), h = 1 channels 4 to 7 (channel c in bits 8(c-4)+7:8(c-4)). The window ends at 0xBFFF.
+
+``STATUS`` is read at the read's handshake edge H from core registers, so it gives the state after ``clk`` edge
+H-1: ``SCORES`` counts the scores given at edges up to H-1, and ``BUSY`` is 1 when a pixel accepted at edge H-1 or
+earlier has not been scored by then. Write strobes apply to every register:
+a byte whose ``wstrb`` bit is 0 is left as it was. For ``SEGMENT[s]``, byte 2 holds threshold bits 18:16 and
+byte 3 holds ``K_MINUS_1``. A reference half is written as a read-modify-write of the stored 64-bit word, so a
+write to one half, or to some bytes of it, leaves all other bytes of that reference as they were. The reference
+memory has no reset value: a reference that has never been written reads as unknown, and every reference of a
+segment must be written before pixels of that segment are scored.
+
+Window accesses and pixels
+--------------------------
+
+Window accesses use the same memories as the pixels. The core samples a window request at the first ``clk``
+edge after its handshake edge H, which is edge H+1. ``pix_ready`` is low after edges H+1 to the response edge, the
+reads of a pixel accepted at H+1 or earlier are completed first, then the access is made, and the input opens
+again after the response edge. A pixel
+is never stalled once accepted, so scores keep their fixed latency. Every pixel accepted at edge H+1 or earlier is
+scored with the references as they were before a window write, and every pixel accepted later with the written
+value. Reads do not change what pixels see. The response comes at most 12 ``aclk`` cycles after H. A read of a
+half that was just written returns the written value, because accesses are served one at a time in order.
+
+Resets
+------
+
+Each domain has its own reset, and either one may be applied alone.
+
+**Core reset.** Let ``rst_n`` be sampled low first at edge l and last at edge m.
+
+* ``pix_ready`` is low after edges l to m+2, and can be high from edge m+3 on, so the first pixel after the reset
+  can be accepted at edge m+3.
+* ``score_valid`` is low after edges l to m+3. Every pixel that would have been scored at edge l or later, which is
+  every pixel accepted at edge l-15 or later, is dropped and never scored. A pixel accepted at edge l itself (while
+  ``pix_ready`` was still high) is dropped too.
+* The core's logic is cleared at edges l+3 to m+3: ``score_dist``, ``score_flag`` and ``score_seg`` become zero
+  at edge l+3, and ``STATUS.SCORES`` restarts from zero.
+* The register port stays out of reset and keeps every register. It raises no ready signal at an ``aclk`` edge
+  where the core was in reset at any of the three ``clk`` edges before it. A window access that has not had its
+  response by the first such ``aclk`` edge ends there with ``SLVERR``, and a window write that ends so may or may
+  not have reached the memory. A window access whose handshake falls on that edge also ends with ``SLVERR``. A
+  register access whose handshake falls on that edge completes normally. Reference memory contents are kept,
+  apart from such a write.
+
+**Register-port reset.** Let ``s_axi_aresetn`` be sampled low first at ``aclk`` edge A and last at ``aclk`` edge B
+(A and B counted in ``clk`` edges).
+
+* ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low after edges A to B. A transfer whose
+  handshake falls on edge A gets no response, and if it is a window write it may or may not reach the memory.
+* The register port's logic, with every ``SEGMENT`` register, is cleared at the ``aclk`` edges A+4 to B+4, two
+  ``aclk`` cycles behind the samples. A window access in progress is dropped. No access is handshaken before
+  ``aclk`` edge B+6.
+* The register port's reset indicator is set after ``aclk`` edges A to B+2. ``pix_ready`` is low after every
+  ``clk`` edge before which the indicator was set, so no pixel is accepted while the port's logic is in reset.
+  A pixel accepted at edge A+1 or earlier is scored with the k and threshold in force before the reset, and every
+  pixel accepted after the reset with k = 1 and the threshold 0x7FFFF.
+* The core stays out of reset, pixels in flight are scored, and the reference memory is kept, apart from a write
+  dropped as above.
+
+Test
+----
+
+In functional operation ``scan_en`` is low. With ``scan_en`` high both clocks come from the tester at 10 ns with
+the same edges, every clock gate passes the clock, and each chain shifts from ``scan_in[i]`` to ``scan_out[i]``.
+Scan flops hold their inverted value on some chains, because the kit's scan flop has only an inverting output.
+The chain lengths and order are written by the layout flow to ``build/pnr/scan_chains.txt``.

@@ -1,0 +1,189 @@
+Honeyberry-KNN scorer: specification
+===================================
+
+``knn_scorer`` is the nearest-neighbour outlier scorer of the inspector's image processor, one per sensor tap. It
+takes a pixel of eight signed 8-bit channels and a 5-bit segment code, forms the exact squared Euclidean distance to
+each of the 64 reference vectors of that segment, and reports the k-th smallest distance with a defect flag. We
+build it as one flat ASAP7 hard macro at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with about 50,000
+cells and eight 256x64 SRAMs. What is seen at the ports and registers is given in :doc:`interface`, and this
+document gives how the block does it.
+
+Pipeline
+--------
+
+The block has ``LANES`` distance lanes, 8 here, and each lane forms one distance per cycle. A pixel therefore takes
+``GROUPS`` = 64 / ``LANES`` = 8 cycles, one group of eight references per cycle, and a new pixel is accepted every 8
+cycles. The RTL also builds with ``LANES`` = 4 (16 cycles a pixel), the only other legal value.
+
+The schedule counts ``clk`` edges from the acceptance edge e. Group g runs g cycles behind group 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Stage
+     - Register contents
+   * - e
+     - A0
+     - Pixel and segment at the west pins (``knn_input``).
+   * - e+1+g
+     - A1
+     - SRAM address {segment, g} and chip enable (``knn_input``). At e+1 only, k, threshold and segment of the
+       pixel, looked up beside the register port (``knn_threshold``).
+   * - e+2+g
+     - SRAM
+     - The SRAMs sample the address. Read data follow about 240 ps later. At e+2 only, every lane's copy of the
+       pixel loads from A0 and holds until e+2+GROUPS.
+   * - e+3+g
+     - L1
+     - Eight absolute differences, 8 bits each (``knn_lane``).
+   * - e+4+g
+     - L2
+     - Eight squares, partly compressed in carry-save form (``knn_lane``).
+   * - e+5+g
+     - L3
+     - The 19-bit distance (``knn_lane``).
+   * - e+6+g
+     - X
+     - The group's distances registered at the sorter, after the trip across the die (``knn_sorter``).
+   * - e+7+g
+     - S
+     - The four smallest of the group, ascending (``knn_sorter``).
+   * - e+8+g
+     - M
+     - The running list of the four smallest so far (``knn_merge``). Group 0 loads the list. At e+7+GROUPS the
+       score register and ``score_valid`` load too (``knn_threshold``).
+
+The latency is 7 + GROUPS = 15 cycles, within the limit of 14 + GROUPS = 22. It is fixed because a pixel is
+accepted only when its first read can start at the next edge, and nothing after the SRAMs ever stalls. The lane
+copies load at e+2 and not at acceptance, so that a pixel accepted at e+8 cannot overwrite the copy before the last
+group of the pixel before it has passed L1 at e+10. Two pixels are in flight, so the segment, k and threshold travel
+with each pixel: the lookup register at e+1, then a second register loaded with group 0 of the merge at e+8.
+
+We kept the spare latency as a reserve. Every arithmetic stage (L1, L2, L3, S, M) is cut to about the depth of the
+merge loop, which cannot be split.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Work
+   * - ``knn_input``
+     - Registers the 69-bit beat, drives ``pix_ready`` from a flop, counts groups, issues SRAM addresses and window
+       accesses, and carries the valid, first and last flags of each group through to L3.
+   * - ``knn_lane``
+     - Absolute differences of the eight channels (a 9-bit subtract, magnitude 0 to 255), squares and an
+       eight-input sum. The maximum, 8 x 255\ :sup:`2` = 520,200, fits in 19 bits.
+   * - ``knn_sorter``
+     - Keeps the four smallest of the group's candidates, sorted, in one stage shaped like the merge: all-pairs
+       compares (28 at 8 lanes), a rank per candidate with ties broken by lane, and a one-hot select by rank.
+   * - ``knn_merge``
+     - Each cycle, the four smallest of the list and the new group: 16 list-versus-group compares in parallel,
+       ranks and a one-hot select. This is a one-cycle loop, because every cycle brings a new group.
+   * - ``knn_threshold``
+     - Looks up k and threshold, compares each of the eight merge candidates with the threshold in parallel with
+       the merge compares, and loads the score with the candidate of rank k-1 through the merge's own ranks. The
+       score register sits beside the east pins.
+   * - ``knn_regport``
+     - The AXI4-Lite slave on ``aclk``, the 32 ``SEGMENT`` registers in flops, ``ID``, ``STATUS``, and the window
+       onto the reference memories.
+   * - ``knn_sram``
+     - Wrapper of one ``fakeram_256x64``.
+   * - ``knn_clock_gate``
+     - Wrapper of the kit's integrated clock gate, with its test enable on ``scan_en``.
+   * - ``knn_reset_sync``
+     - The sample registers of one reset and the indicator that the register port or the core reads.
+
+Memories
+--------
+
+Eight ``fakeram_256x64`` SRAMs of the ASAP7 platform (16.72 x 42.0 um, all signal pins on M4 along the left edge,
+218 ps clock to output in its typical-only view, which we time with a 10% derate) hold 32 segments of 64
+references. Reference r of segment s lives in SRAM r mod 8 at word {s, r div 8}. At 8 lanes, lane i reads SRAM i. At
+4 lanes, lane i reads SRAM i in even groups and SRAM i+4 in odd groups. Chip enable is low on every idle cycle. The
+platform's simulation model ORs each write into the old word, so ``knn_sram`` is simulated with our own model
+(``models/fakeram_256x64.sv``), which writes the word as given.
+
+Register port and window
+------------------------
+
+The register port runs on ``aclk``. It registers the address, data and strobes at the edge where it decides to take
+an access, raises the ready signals from flops for one cycle, and acts at the handshake edge. ``SEGMENT`` registers
+are written at that edge, so a write applies to the pixel accepted at that edge and to every later one, because the
+lookup samples the registers at the next ``clk`` edge.
+
+A window access is passed to the core with a four-phase handshake. The port raises ``window_request`` with the
+access (read or write, segment, reference, half, data and strobes) and holds it. The core answers with
+``window_done`` and the read half, and holds them until the request falls. The port takes a new access only after
+``window_done`` has fallen. Both clocks are edge-aligned, so these signals cross as ordinary synchronous paths from
+a register to a register, timed at the ``clk`` period.
+
+In the core, a request closes the input at once. When the reads of the last accepted pixel have been issued, the
+input stage loads the SRAM address register with the window word and reads it. A read captures the addressed half.
+A write merges the new bytes into the word read, combinationally from the SRAM output into the write-data
+register, and writes the whole word at the next edge. A window write therefore costs three cycles of the SRAM and
+a read two.
+
+Clocks
+------
+
+``clk`` is 941 ps. ``aclk`` is ``clk`` divided by two upstream, delivered on its own pin and rising with every other
+rising edge of ``clk``. Both are primary clocks in the constraints, created at time zero, and every path between
+them is timed as synchronous, with no false path and no clock group. The integrator delivers ``aclk`` within 20 ps
+of ``clk`` at the pins, and we add those 20 ps to the uncertainty of every path between the two clocks, in both
+directions. ``aclk`` drives only the register port and its registers. A value that crosses leaves a register on one
+side and lands in a register on the other.
+
+Resets
+------
+
+Both resets are synchronous. Each is sampled at the edge of its own clock into a register, whose output closes that
+domain's ports, and the logic is reset from a later sample, through a replicated tree that keeps each flop within
+the fanout limit.
+
+* Core: samples ``rst_n``, ``rst_n`` one cycle later and two cycles later. The third sample drives the core's
+  logic reset, so the logic is cleared three edges after ``rst_n`` is first sampled low. The indicator
+  ``core_in_reset`` is set when any of ``rst_n`` and its last two samples is low. The register port reads it before
+  the core's logic is cleared, so it can close and end its window access first, and it keeps them closed until the
+  core is out of reset.
+* Register port: samples ``s_axi_aresetn`` and its previous sample on ``aclk``. The second sample drives the
+  port's logic reset. The indicator ``axi_in_reset`` is set when ``s_axi_aresetn`` or its last sample is low, and
+  the input stage holds ``pix_ready`` low while it is set, because scoring reads the port's registers.
+
+Every clock-gated group with a reset value has its gate enabled by the reset as well as by its write enable, since
+a synchronous reset needs a clock edge. The outcome of every reset at the ports is given in :doc:`interface`.
+
+Test and clock gating
+---------------------
+
+In the ``func`` mode ``scan_en`` is 0 by case analysis. In the ``shift`` mode ``scan_en`` is 1, both clocks run at
+10 ns from the tester with the same edges, and only shift paths are timed. There is full scan with eight chains.
+Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``aclk`` flops, so no chain mixes clocks. The RTL declares the
+scan ports with ``scan_out`` tied low, and the layout flow swaps every flop for its scan twin and stitches the
+chains by location. No flop has an asynchronous reset.
+
+Clock gates (``knn_clock_gate``, test enable on ``scan_en``) gate each lane's pipeline registers by stage valid, the
+lane pixel copies by their load, the sorter, merge and score registers by stage valid, and each group of register
+port flops by its write enable.
+
+Floorplan
+---------
+
+Data flow west to east. The pixel pins and the input stage are on the west edge, the score pins with the sorter,
+merge and threshold stage on the east edge, and the register port under the AXI pins in the north-east corner. The
+eight SRAMs stand in two rows of four, flush with the south and north core edges, the north row flipped about x, pins
+facing west. Lane i sits immediately west of its SRAM, lanes 0 to 3 in the south row and 4 to 7 in the north row,
+so each column holds two lanes. The band between the rows carries the pixel broadcast and the distances east.
+
+The core is sized for 53% utilization of cells and macros. With the plan's estimate of about 5,500 um\ :sup:`2` of
+cells and 8 x 702 = 5,618 um\ :sup:`2` of SRAM, the core needs (5,500 + 5,618) / 0.53 = 21,000 um\ :sup:`2`,
+which at 2:1 is about 205 x 103 um. Two SRAM rows of 42 um leave a band of about 19 um between them. The flow
+derives the outline from the synthesized netlist's area in the same way.
+
+Power uses M8 and M9 for the top mesh and block pins, M5 and M6 straps and M1 and M2 rails, with M5 straps across the
+SRAMs' M4 supply stripes. Signals use M1 to M7. The static drop limit is 2.5% of each rail with each SRAM at 3 mW.
