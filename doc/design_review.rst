@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through it
+by hand. A second reading of the plan added cases C1 to C3. Each row gives the failing case, its severity, what we
+changed, and the bench run or layout run that covers it. Bench runs are named by their plusargs in
+``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back pixels P and Q at 8 lanes. Lane copies loaded at acceptance are overwritten by Q at edge 9,
+       while P's last group meets them in L1 at edge 10, so P's references 56 to 63 are measured against Q.
+     - high
+     - The lane copies load from A0 at edge e+2 and hold until e+2+GROUPS. Segment, k and threshold travel with
+       the pixel.
+     - ``test=workload``: back-to-back pixels, each checked bit-exact.
+   * - R2
+     - Sorter stage of compares alone and a threshold stage of a 4:1 select and one compare would have 190 to
+       220 ps more slack than the merge, against the 140 ps balance limit.
+     - medium
+     - One sorter stage shaped like the merge. The k select and threshold compare fold into the last merge cycle
+       through the merge's ranks. Latency falls from 17 to 15.
+     - Per-stage slack report at placement and on the routed design (``runs/``).
+   * - R3
+     - A synchronous reset of the register port cannot reach ``SEGMENT`` flops behind a closed clock gate, so they
+       keep old values or stay unknown from power-up.
+     - high
+     - Each gate's enable includes the reset.
+     - ``test=axi_reset`` reads back every ``SEGMENT`` register after a reset in mid-traffic; the four-state
+       reset simulation.
+   * - R4
+     - ``rst_n`` arrives late in the cycle, ``pix_ready`` is still high at the first edge that samples it, and a
+       pixel is taken and then lost. The AXI ready signals have the same problem.
+     - medium
+     - Each reset is sampled twice or more. The first sample closes the ports, a later one resets the logic, and
+       the interface states the outcome of a transfer on the first sampled edge.
+     - ``test=core_reset`` and ``test=axi_reset``, with a transfer on the first sampled edge and one in the first
+       cycle after the reset.
+   * - R5
+     - k and threshold looked up in the west input stage, far from the registers in the north-east and the score
+       in the east.
+     - low
+     - Only the segment travels east. The lookup sits beside the register port.
+     - Placed timing of the lookup path (``runs/``).
+   * - R6
+     - The ``cells`` key of 100,000 would let a netlist of 140,000 cells pass the size check.
+     - medium
+     - None to the key, since synthesis settings move the count by half. Our own size table holds the count near
+       50,000 through the lane count.
+     - Cell count by unit at the first synthesis (``runs/``).
+   * - C1
+     - A core reset alone while a window read waits in the core: the core drops the request, the register port
+       keeps waiting and ``rvalid`` never rises. With a long reset, a new access can be taken while the core is
+       in reset.
+     - high
+     - The core reset is sampled three times and the logic reset comes from the third sample. The indicator
+       ``core_in_reset`` is set from the first sample, so the register port sees it before the core is cleared.
+       It then raises no ready, and ends an outstanding window access with ``SLVERR``.
+     - ``test=core_reset`` with a window access in flight.
+   * - C2
+     - Writing only the high word of a reference committed a stale staged low word of another reference, with an
+       ``OKAY`` response. Partial write strobes were undefined.
+     - high
+     - Each window write is a read-modify-write of the addressed half, honouring ``wstrb``. No staging register.
+     - ``test=registers``: a high-only write, partial strobes, read back.
+   * - C3
+     - The constraints assumed zero skew between the ``clk`` and ``aclk`` pins. A 30 ps late ``aclk`` fails a
+       crossing that closed at zero hold slack, and the integrator had no figure to meet.
+     - medium
+     - The interface asks for ``aclk`` within 20 ps of ``clk``, and the constraints add 20 ps to the setup and
+       hold uncertainty of every path between the two clocks.
+     - Sign-off timing of the crossings in the ``func`` mode.
