@@ -1,0 +1,11 @@
+// Integrated clock gate of the standard-cell library behind one wrapper.
+module knn_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_cell (.GCLK(gated_clk), .ENA(enable), .SE(test_enable), .CLK(clk));
+
+endmodule
