@@ -1,0 +1,80 @@
+# TOOLS
+
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+THREADS := 4
+
+# Commands for the layout stages and the testbench, so that the Makefile and flow/ name no tool
+PNR_RUN      = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+SIM_RUN      = $(SIM) sim --threads $(THREADS)
+SIM_VERILATE = $(SIM) verilate
+
+# DESIGN
+
+LANES ?= 8
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(if $(wildcard design.json),$(DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
+
+FUNC_SDC := constraints/knn_scorer_func.sdc
+STAMP    := scripts/content_stamp.sh
+
+.PHONY: synth eq eq-layout FORCE
+FORCE:
+
+# SYNTHESIS
+
+SYNTH_DIR     ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/knn_scorer.v
+SYNTH_LOG     := $(SYNTH_DIR)/knn_scorer.log
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ "lanes $(LANES) $(shell $(SYNTH) --version)" tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
+
+# A constraint that synthesis can't run is only a warning there (SDC-002), so the log is searched for it.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	rm -rf $@ $(SYNTH_DIR)/stages
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_LOG) 2>&1 \
+	  || { tail -n 20 $(SYNTH_LOG); rm -f $@; exit 1; }
+	@if grep -n "SDC-002" $(SYNTH_LOG); then rm -f $@; exit 1; fi
+	@grep "FLOW-040" $(SYNTH_LOG)
+	@cat $(SYNTH_DIR)/knn_scorer.units.txt $(SYNTH_DIR)/knn_scorer.slack.txt
+
+# EQUIVALENCE
+
+# Only exit 0 of the equivalence checker is a pass; 2 (no answer) fails like 1.
+EQ_DIR ?= build/eq
+
+eq: $(EQ_DIR)/synth/pass
+
+$(EQ_DIR)/synth/inputs.stamp: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ "lanes $(LANES) $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)" \
+	  tools/equiv.sh $(SYNTH_NETLIST) $(RTL_FILES)
+
+$(EQ_DIR)/synth/pass: $(EQ_DIR)/synth/inputs.stamp
+	rm -f $@
+	tools/equiv.sh $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQ_DIR)/synth $(LANES) $(RTL_FILES) \
+	  > $(EQ_DIR)/synth/run.log 2>&1 \
+	  || { tail -n 5 $(EQ_DIR)/synth/run.log; exit 1; }
+	@grep "Verdict" $(EQ_DIR)/synth/run.log
+	touch $@
+
+# The layout's netlist, with scan flops and stitched chains, against the same RTL
+PLACED_NETLIST ?= build/pnr/4_place.v
+
+eq-layout: $(EQ_DIR)/layout/pass
+
+$(EQ_DIR)/layout/inputs.stamp: $(SYNTH_NETLIST) $(PLACED_NETLIST) FORCE
+	@$(STAMP) $@ "lanes $(LANES) $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)" \
+	  tools/equiv.sh $(PLACED_NETLIST) $(RTL_FILES)
+
+$(EQ_DIR)/layout/pass: $(EQ_DIR)/layout/inputs.stamp
+	rm -f $@
+	tools/equiv.sh $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQ_DIR)/layout $(LANES) $(RTL_FILES) \
+	  > $(EQ_DIR)/layout/run.log 2>&1 \
+	  || { tail -n 5 $(EQ_DIR)/layout/run.log; exit 1; }
+	@grep "Verdict" $(EQ_DIR)/layout/run.log
+	touch $@
