@@ -103,7 +103,8 @@ hold:
 * the register port's reset indicator (see `Resets`_) was clear before edge x;
 * no pixel was accepted at edges x-6 to x, so that accepted pixels are at least 8 cycles apart;
 * no reference-window request was outstanding before edge x. A request is outstanding from its handshake edge H
-  until the edge at which its response rises (see `Window accesses and pixels`_).
+  until the edge at which its response rises, or until a register-port reset drops it (see `Window accesses and
+  pixels`_ and `Resets`_).
 
 With ``pix_valid`` held high, pixels are accepted every 8 cycles exactly, which is 133 Mpixel/s.
 
@@ -202,8 +203,9 @@ Each domain has its own reset, and either one may be applied alone.
 
 **Core reset.** Let ``rst_n`` be sampled low first at edge l and last at edge m.
 
-* ``pix_ready`` is low after edges l to m+2, and can be high from edge m+3 on, so the first pixel after the reset
-  can be accepted at edge m+3.
+* ``pix_ready`` is low after edges l to m+2, and can be high after edge m+3, so the first pixel after the reset
+  can be accepted at edge m+4. The spacing rule still counts a pixel accepted before the reset.
+* At power-up ``rst_n`` must be held low for at least 8 cycles, which clears the spacing history.
 * ``score_valid`` is low after edges l to m+3. Every pixel that would have been scored at edge l or later, which is
   every pixel accepted at edge l-15 or later, is dropped and never scored. A pixel accepted at edge l itself (while
   ``pix_ready`` was still high) is dropped too.
