@@ -57,6 +57,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=thresholds",
+      "+test=segments",
       "+test=extremes",
       "+test=random",
       "+test=clustered"

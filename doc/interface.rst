@@ -239,4 +239,4 @@ Test
 In functional operation ``scan_en`` is low. With ``scan_en`` high both clocks come from the tester at 10 ns with
 the same edges, every clock gate passes the clock, and each chain shifts from ``scan_in[i]`` to ``scan_out[i]``.
 Scan flops hold their inverted value on some chains, because the kit's scan flop has only an inverting output.
-The chain lengths and order are written by the layout flow to ``build/pnr/scan_chains.txt``.
+The chain lengths and order are written by the layout flow to ``build/pnr/scan_chains.csv``.

@@ -1713,6 +1713,106 @@ module knn_scorer_tb;
     wait_scored();
   endtask
 
+  // TEST: EVERY SEGMENT'S k AND THRESHOLD
+  // Each segment gets a corner pixel, four near references at planned distances and 60 far ones beyond
+  // 460,800. Over the six distance patterns every threshold bit decides a flag at every k, with the threshold
+  // equal to the score and one below it. The near references sit in the first block of eight, in the last, in
+  // middle blocks, or split between an end block and the middle, so that the k-th value reaches the final
+  // compare both from the merge list and from the group, whichever block is scored last. The other segments
+  // hold k = 4 and a nonzero threshold meanwhile, so a lookup that mixes in another segment's values shows.
+  int unsigned distance_pattern [6][4] = '{
+    '{32'h00001, 32'h3FFFF, 32'h40000, 32'h40001},
+    '{32'h00000, 32'h00001, 32'h3FFFF, 32'h40000},
+    '{32'h3FFFF, 32'h40001, 32'h5FFFF, 32'h6FFFF},
+    '{32'h40000, 32'h40001, 32'h5FFFF, 32'h6FFFF},
+    '{32'h00001, 32'h5FFFF, 32'h6FFFF, 32'h70000},
+    '{32'h00001, 32'h3FFFF, 32'h40001, 32'h40002}
+  };
+  bit [63:0] sweep_pixel [SEGMENTS];
+  int unsigned sweep_distance [SEGMENTS][4];
+
+  function automatic bit [63:0] reference_at(bit [63:0] pixel, bit [63:0] differences);
+    bit [63:0] word;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      if (pixel[8*channel +: 8] == 8'h80)
+        word[8*channel +: 8] = differences[8*channel +: 8] ^ 8'h80;
+      else
+        word[8*channel +: 8] = 8'h7F - differences[8*channel +: 8];
+    end
+    return word;
+  endfunction
+
+  function automatic int near_position(int segment, int rank, int lane_order [8]);
+    case (segment < 18 ? segment / 6 : 3)
+      0: return 8 * (GROUPS - 1) + lane_order[rank];
+      1: return lane_order[rank];
+      2: return 8 * (1 + rank + (segment % 3)) + lane_order[rank];
+      default: begin
+        if ((rank + segment) % 4 < segment % 5)
+          return 8 * (segment % 2 == 0 ? GROUPS - 1 : 0) + lane_order[rank];
+        return 8 * (1 + (rank + segment) % 6) + lane_order[rank];
+      end
+    endcase
+  endfunction
+
+  function automatic void plan_sweep(int segment);
+    int lane_order [8];
+    bit [63:0] differences;
+    bit found;
+    for (int channel = 0; channel < channel_count; channel++)
+      sweep_pixel[segment][8*channel +: 8] = chance(50) ? 8'h80 : 8'h7F;
+    for (int reference = 0; reference < reference_count; reference++) begin
+      for (int channel = 0; channel < channel_count; channel++)
+        differences[8*channel +: 8] = 8'(random_range(240, 255));
+      plan_word[segment][reference] = reference_at(sweep_pixel[segment], differences);
+    end
+
+    // lanes in a random order
+    for (int lane = 0; lane < LANES; lane++)
+      lane_order[lane] = lane;
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      int other = random_range(0, lane);
+      int held = lane_order[lane];
+      lane_order[lane] = lane_order[other];
+      lane_order[other] = held;
+    end
+
+    for (int rank = 0; rank < 4; rank++) begin
+      sweep_distance[segment][rank] = distance_pattern[segment % 6][rank];
+      differences = differences_for(sweep_distance[segment][rank], found);
+      if (!found)
+        fail("testbench", $sformatf("no reference at distance %0d", sweep_distance[segment][rank]));
+      plan_word[segment][near_position(segment, rank, lane_order)] = reference_at(sweep_pixel[segment], differences);
+    end
+  endfunction
+
+  task automatic test_segments();
+    watchdog_cycles = 90000;
+    for (int segment = 0; segment < segment_count; segment++) begin
+      plan_sweep(segment);
+      load_segment(segment);
+      configure(segment, 4, 19'(random_range(1, 19'h7FFFF)));
+    end
+    check_id();
+
+    for (int segment = 0; segment < segment_count; segment++) begin
+      for (int k = 1; k <= 4; k++) begin
+        int unsigned score = model_distance(sweep_pixel[segment], segment, k);
+        if (score != sweep_distance[segment][k - 1])
+          fail("testbench", $sformatf("segment %0d k %0d scores %0d, planned %0d", segment, k, score,
+                                      sweep_distance[segment][k - 1]));
+        for (int below = 0; below <= (score > 0 ? 1 : 0); below++) begin
+          configure(segment, k, 19'(score - below));
+          push_pixel(sweep_pixel[segment], segment, 0);
+          while (pixel_queue.size() > 0)
+            tick();
+        end
+      end
+    end
+    wait_scored();
+    axi_read(STATUS_ADDRESS);
+  endtask
+
   // TEST: CORE RESET
   // Window writes in these tests go to segment 30, which no pixel uses, because a write that a reset ends
   // may or may not reach the memory.
@@ -1908,6 +2008,21 @@ module knn_scorer_tb;
     axi_read(STATUS_ADDRESS);
     wait_scored();
     axi_read(STATUS_ADDRESS);
+
+    // 6: a short reset at every phase of a back-to-back stream, first sampled 1 to 16 edges after an
+    // acceptance, so that every stage holds a group of some pixel when it is cleared
+    for (int phase = 1; phase <= 2 * GROUPS; phase++) begin
+      push_stream(5, segment_a, segment_b);
+      repeat (2)
+        wait_accept(accepted);
+      wait_until(accepted + phase - 1);
+      rst_n = 1'b0;
+      repeat (1 + phase % 3)
+        tick();
+      rst_n = 1'b1;
+      wait_scored();
+      axi_read(STATUS_ADDRESS);
+    end
     for (int segment = 0; segment < segment_count; segment++)
       axi_read(segment_address(segment));
   endtask
@@ -2110,7 +2225,7 @@ module knn_scorer_tb;
     random_state = mix64(64'(seed) ^ 64'h4B4E_4E53_434F_5245);
     model_init();
     if (!(test_name inside {"workload", "gaps", "registers", "traffic", "core_reset", "axi_reset", "thresholds",
-                            "extremes", "random", "clustered"})) begin
+                            "segments", "extremes", "random", "clustered"})) begin
       fail("plusargs", $sformatf("unknown test %s", test_name));
       abort_run = 1'b1;
     end
@@ -2177,6 +2292,14 @@ module knn_scorer_tb;
     wait (test_started);
     if (test_name == "thresholds") begin
       test_thresholds();
+      end_test();
+    end
+  end
+
+  initial begin : run_segments
+    wait (test_started);
+    if (test_name == "segments") begin
+      test_segments();
       end_test();
     end
   end

@@ -101,6 +101,59 @@ package knn_tb_pkg;
     return smallest[k - 1];
   endfunction
 
+  function automatic int unsigned square_root(int unsigned value);
+    int unsigned root = int'($sqrt(real'(value)));
+    while (root * root > value)
+      root--;
+    while ((root + 1) * (root + 1) <= value)
+      root++;
+    return root;
+  endfunction
+
+  // Eight channel differences (0 to 255) whose squares add up to the target. The first five are taken
+  // greedily and the last three searched, and the fifth is lowered until the rest can be found, because
+  // numbers of the form 4^a(8b+7) are not sums of three squares.
+  function automatic bit [63:0] differences_for(int unsigned target, output bit found);
+    bit [63:0] result = '0;
+    found = 1'b0;
+    for (int lowered = 0; lowered < 256 && !found; lowered++) begin
+      int unsigned remaining = target;
+      bit usable = 1'b1;
+      for (int channel = 0; channel < 5; channel++) begin
+        int unsigned value = square_root(remaining);
+        if (value > 255)
+          value = 255;
+        if (channel == 4) begin
+          if (int'(value) < lowered)
+            usable = 1'b0;
+          else
+            value -= lowered;
+        end
+        result[8*channel +: 8] = 8'(value);
+        remaining -= value * value;
+      end
+      if (!usable || remaining > 3 * 255 * 255)
+        continue;
+      for (int unsigned first = 0; first <= 255 && !found; first++) begin
+        if (first * first > remaining)
+          break;
+        for (int unsigned second = first; second <= 255 && !found; second++) begin
+          int unsigned rest;
+          int unsigned third;
+          if (first * first + second * second > remaining)
+            break;
+          rest = remaining - first * first - second * second;
+          third = square_root(rest);
+          if (third * third == rest && third <= 255) begin
+            result[63:40] = {8'(third), 8'(second), 8'(first)};
+            found = 1'b1;
+          end
+        end
+      end
+    end
+    return result;
+  endfunction
+
   // RANDOM NUMBERS
   // splitmix64 rather than $urandom, which a gate simulation reseeds, so that a seed gives one stimulus everywhere
   function automatic bit [63:0] mix64(bit [63:0] state);
