@@ -8,6 +8,7 @@ THREADS := 4
 
 # Commands for the layout stages and the testbench, so that the Makefile and flow/ name no tool
 PNR_RUN      = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+PNR_HOOKS   := tools/pnr_hooks.tcl
 SIM_RUN      = $(SIM) sim --threads $(THREADS)
 SIM_VERILATE = $(SIM) verilate
 
@@ -78,3 +79,7 @@ $(EQ_DIR)/layout/pass: $(EQ_DIR)/layout/inputs.stamp
 	  || { tail -n 5 $(EQ_DIR)/layout/run.log; exit 1; }
 	@grep "Verdict" $(EQ_DIR)/layout/run.log
 	touch $@
+
+# SIMULATION CHECKS
+
+include tools/sim_checks.mk
