@@ -1,0 +1,52 @@
+# Honeyberry-KNN scorer: build, checks and sign-off.
+# Tool commands and the synthesis and equivalence targets are in tools/tools.mk,
+# the layout stages in flow/flow.mk.
+
+PYTHON ?= python3
+BUILD  := build
+
+.PHONY: all model cases bench signoff signoff-function signoff-early ci clean
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# MODEL AND CASES
+
+model:
+	$(PYTHON) tests/test_model.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# SIGN-OFF
+
+# The whole sign-off, from a layout rebuilt as far as its inputs changed
+signoff: $(SIGNOFF_INPUTS)
+	signoff run signoff/knn_scorer.toml
+
+# The bench, coverage and mutants on the RTL, and the constraints and taps on the placed layout
+signoff-function:
+	signoff run signoff/knn_scorer.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
+
+signoff-early: $(PNR_DIR)/4_place.odb
+	signoff run signoff/knn_scorer.toml --early $(PNR_DIR)/4_place.def -j 8 --out $(BUILD)/signoff_early
+
+# CONTINUOUS INTEGRATION
+
+# Each step runs even when one before it failed, and the last line counts them.
+CI_STEPS := model signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
+  check-floorplan-damaged
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/*

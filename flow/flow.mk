@@ -1,0 +1,172 @@
+# LAYOUT
+
+PNR_DIR     ?= build/pnr
+PNR_NETLIST ?= $(SYNTH_NETLIST)
+SHIFT_SDC   ?= constraints/knn_scorer_shift.sdc
+PNR_HOOKS   ?= tools/pnr_hooks.tcl
+FLOW_COMMON := flow/settings.tcl flow/open.tcl $(PNR_HOOKS)
+LAYOUT_ENV   = RESULTS_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
+               PNR_HOOKS=$(PNR_HOOKS)
+PNR_VERSION  = $(shell $(PNR) --version)
+KLAYOUT     ?= klayout
+
+.PHONY: floorplan place cts route eco finish picture check-floorplan check-floorplan-damaged check-place-damaged check-layout \
+  check-layout-timing check-layout-damaged
+
+floorplan: $(PNR_DIR)/3_scan_swap.odb
+place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+eco: $(PNR_DIR)/7_eco.odb
+finish: $(PNR_DIR)/final.gds
+picture: $(PNR_DIR)/layout.png
+
+# Sign-off reads the final DEF and GDS.
+SIGNOFF_INPUTS += $(PNR_DIR)/final.gds
+
+# Each stage starts from the database of the one before and is redone when the content of its inputs changes.
+# $(1) is the stage, $(2) its script and $(3) the stage that it starts from.
+define run_stage
+	@mkdir -p $(PNR_DIR)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) $(if $(3),DB_IN=$(PNR_DIR)/$(3).odb) $(PNR_RUN) $(2) > $(PNR_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1): $$seconds s"; \
+	echo "$(1) $$seconds" >> $(PNR_DIR)/run_times.txt
+	@grep -h "^Floorplan: core\|^Floorplan: band\|^Scan\|^Timing\|^Spread\|^Clock tree\|^ECO" $(PNR_DIR)/$(1).log || true
+endef
+
+# FLOORPLAN, POWER GRID AND SCAN SWAP
+
+$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) FORCE
+	@$(STAMP) $@ "$(PNR_VERSION)" $(PNR_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.stamp
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/2_power_grid.stamp: $(PNR_DIR)/1_floorplan.stamp FORCE
+	@$(STAMP) $@ "$(PNR_VERSION)" $< $(FLOW_COMMON) flow/power_grid.tcl
+
+$(PNR_DIR)/2_power_grid.odb: $(PNR_DIR)/2_power_grid.stamp | $(PNR_DIR)/1_floorplan.odb
+	$(call run_stage,2_power_grid,flow/power_grid.tcl,1_floorplan)
+
+$(PNR_DIR)/3_scan_swap.stamp: $(PNR_DIR)/2_power_grid.stamp FORCE
+	@$(STAMP) $@ "$(PNR_VERSION)" $< $(FLOW_COMMON) flow/scan_swap.tcl
+
+$(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/3_scan_swap.stamp | $(PNR_DIR)/2_power_grid.odb
+	$(call run_stage,3_scan_swap,flow/scan_swap.tcl,2_power_grid)
+
+# PLACEMENT AND SCAN STITCH
+
+$(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_scan_swap.stamp FORCE
+	@$(STAMP) $@ "$(PNR_VERSION)" $< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/reports.tcl \
+	  flow/stage_slack.tcl flow/place_checks.tcl
+
+# The timer only warns of a constraint that matches nothing, so the stage's log is searched for it.
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.stamp | $(PNR_DIR)/3_scan_swap.odb
+	$(call run_stage,4_place,flow/place.tcl,3_scan_swap)
+	@if grep -n "STA-0366\|STA-0471\|not found" $(PNR_DIR)/4_place.log; then rm -f $@; exit 1; fi
+
+$(PNR_DIR)/4_place.def $(PNR_DIR)/4_place.v $(PNR_DIR)/scan_chains.csv: $(PNR_DIR)/4_place.odb
+
+# CLOCK TREE, ROUTING, ECO AND FINISHING
+
+# These stages time two corners and two modes, so they take more threads.
+$(PNR_DIR)/5_cts.odb $(PNR_DIR)/6_route.odb $(PNR_DIR)/7_eco.odb $(PNR_DIR)/final.odb: THREADS = 8
+
+$(PNR_DIR)/5_cts.stamp: $(PNR_DIR)/4_place.stamp FORCE
+	@$(STAMP) $@ "$(PNR_VERSION)" $< $(FLOW_COMMON) $(SHIFT_SDC) flow/cts.tcl flow/reports.tcl flow/stage_slack.tcl
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.stamp | $(PNR_DIR)/4_place.odb
+	$(call run_stage,5_cts,flow/cts.tcl,4_place)
+
+$(PNR_DIR)/6_route.stamp: $(PNR_DIR)/5_cts.stamp FORCE
+	@$(STAMP) $@ "$(PNR_VERSION)" $< $(FLOW_COMMON) $(SHIFT_SDC) flow/route.tcl flow/reports.tcl flow/stage_slack.tcl
+
+$(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.stamp | $(PNR_DIR)/5_cts.odb
+	$(call run_stage,6_route,flow/route.tcl,5_cts)
+
+$(PNR_DIR)/7_eco.stamp: $(PNR_DIR)/6_route.stamp FORCE
+	@$(STAMP) $@ "$(PNR_VERSION)" $< $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/reports.tcl flow/stage_slack.tcl
+
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.stamp | $(PNR_DIR)/6_route.odb
+	$(call run_stage,7_eco,flow/eco.tcl,6_route)
+
+$(PNR_DIR)/8_finish.stamp: $(PNR_DIR)/7_eco.stamp FORCE
+	@$(STAMP) $@ "$(PNR_VERSION)" $< $(FLOW_COMMON) $(SHIFT_SDC) flow/finish.tcl flow/reports.tcl flow/stage_slack.tcl
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/8_finish.stamp | $(PNR_DIR)/7_eco.odb
+	$(call run_stage,8_finish,flow/finish.tcl,7_eco)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(PNR_DIR)/final.stream: $(PNR_DIR)/final.odb
+
+# The merge takes each standard cell from the platform's GDS as an instance, by the platform's layer map.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
+	$(KLAYOUT) -zz -rd stream=$(PNR_DIR)/final.stream -rd def_file=$(PNR_DIR)/final.def -rd gds=$(PNR_DIR)/final.partial.gds \
+	  -r flow/gds.py > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; rm -f $(PNR_DIR)/final.partial.gds; exit 1; }
+	@mv $(PNR_DIR)/final.partial.gds $@
+	@grep "^GDS" $(PNR_DIR)/gds.log
+
+# CHECKS AND PICTURE
+
+check-floorplan: $(PNR_DIR)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/4_place.def
+
+check-floorplan-damaged: $(PNR_DIR)/4_place.odb
+	$(PYTHON) tests/check_floorplan_damaged.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/4_place.def
+
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ openroad -exit -no_splash \
+	  flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+# ROUTED LAYOUT CHECKS
+
+# Fanout, threshold-voltage mix and utilization from the DEF; clock skew and insertion delay at each corner, and the
+# stage table at SS, by OpenSTA on the final netlist and its extracted parasitics.
+LAYOUT_CHECKS  := $(PNR_DIR)/checks
+LAYOUT_CORNERS := SS TT FF
+LAYOUT_TIMING   = LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_SPEF=$(PNR_DIR)/final.spef SDC_FILE=$(FUNC_SDC) \
+                  REPORT_DIR=$(LAYOUT_CHECKS)
+
+check-layout: $(PNR_DIR)/final.odb
+	@mkdir -p $(LAYOUT_CHECKS)
+	$(PYTHON) scripts/check_layout.py --routed $(PNR_DIR)/final.def --fanout-report $(LAYOUT_CHECKS)/fanout.rpt
+
+check-layout-timing: $(PNR_DIR)/final.odb
+	@mkdir -p $(LAYOUT_CHECKS)
+	@failed=0; \
+	for corner in $(LAYOUT_CORNERS); do \
+	  $(LAYOUT_TIMING) CORNER=$$corner sta -no_init -no_splash -exit scripts/layout_timing.tcl \
+	    > $(LAYOUT_CHECKS)/timing_$$corner.log 2>&1 || failed=1; \
+	  grep -h "^PASS\|^FAIL\|^Error" $(LAYOUT_CHECKS)/timing_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+check-layout-damaged: $(PNR_DIR)/final.odb
+	$(PYTHON) tests/check_layout_damaged.py --routed $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v \
+	  --spef $(PNR_DIR)/final.spef --sdc $(FUNC_SDC)
+
+# The placement checks must fail on a copy of the constraints with unconstrained outputs, on one that names a port
+# that does not exist, on an overlapping macro and on a cell off its supply.
+PLACE_DAMAGED := build/place_damaged
+
+check-place-damaged: $(PNR_DIR)/4_place.odb
+	@mkdir -p $(PLACE_DAMAGED)
+	@grep -v "score_" $(FUNC_SDC) > $(PLACE_DAMAGED)/unconstrained.sdc
+	@{ cat $(FUNC_SDC); echo "set_false_path -from [get_ports no_such_port]"; } > $(PLACE_DAMAGED)/unmatched.sdc
+	@failed=0; \
+	for damage in unconstrained unmatched macro supply; do \
+	  sdc=$(FUNC_SDC); kind=$$damage; \
+	  case $$damage in unconstrained|unmatched) sdc=$(PLACE_DAMAGED)/$$damage.sdc; kind=constraints;; esac; \
+	  log=$(PLACE_DAMAGED)/$$damage.log; \
+	  $(LAYOUT_ENV) SDC_FILE=$$sdc DB_IN=$(PNR_DIR)/4_place.odb DAMAGE=$$kind $(PNR_RUN) tests/place_damaged.tcl \
+	    > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q "STA-0366\|STA-0471\|not found" $$log; then \
+	    echo "PASS $$damage is caught: $$(grep -h -m1 "^FAIL\|STA-0366\|placement checks" $$log)"; \
+	  else \
+	    echo "FAIL $$damage is not caught"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
