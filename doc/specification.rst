@@ -40,7 +40,7 @@ The schedule counts ``clk`` edges from the acceptance edge e. Group g runs g cyc
      - Eight absolute differences, 8 bits each (``knn_lane``).
    * - e+4+g
      - L2
-     - Eight squares, partly compressed in carry-save form (``knn_lane``).
+     - Eight squares (``knn_lane``). Bit 1 of a square is always 0 and is not stored.
    * - e+5+g
      - L3
      - The 19-bit distance (``knn_lane``).
@@ -180,10 +180,53 @@ eight SRAMs stand in two rows of four, flush with the south and north core edges
 facing west. Lane i sits immediately west of its SRAM, lanes 0 to 3 in the south row and 4 to 7 in the north row,
 so each column holds two lanes. The band between the rows carries the pixel broadcast and the distances east.
 
-The core is sized for 53% utilization of cells and macros. With the plan's estimate of about 5,500 um\ :sup:`2` of
-cells and 8 x 702 = 5,618 um\ :sup:`2` of SRAM, the core needs (5,500 + 5,618) / 0.53 = 21,000 um\ :sup:`2`,
-which at 2:1 is about 205 x 103 um. Two SRAM rows of 42 um leave a band of about 19 um between them. The flow
-derives the outline from the synthesized netlist's area in the same way.
+The core is sized for 53% utilization of cells and macros, at 2:1. The flow derives it from the synthesized
+netlist: about 2,610 um\ :sup:`2` of cells and 8 x 702 = 5,618 um\ :sup:`2` of SRAM need (2,610 + 5,618) / 0.53
+= 15,530 um\ :sup:`2`, which at 2:1 gives a core of 176.3 x 88.0 um inside a die of 180.6 x 92.3 um. The plan
+expected twice the cell area and a band of about 19 um between the SRAM rows. At the real size the two rows of
+42 um leave only 4 um, which their 2 um halos fill, so the pixel broadcast and the distances cross over the SRAMs
+on M5 to M7. The SRAMs block only M1 to M4.
+
+Size
+----
+
+Synthesis at the SS corner gives these counts (run S1 in ``runs/``). The lane count stays at 8, the legal value
+nearest the planned 50,000 cells. The plan's estimate of about 4,500 cells a lane was high, because each square
+maps to far fewer cells than a general multiplier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, 8 lanes
+     - Cells, 4 lanes
+   * - Input stage
+     - 774
+     - 803
+   * - Lanes
+     - 11,010
+     - 5,665
+   * - Sorter
+     - 1,623
+     - 629
+   * - Merge, threshold and output
+     - 1,529
+     - 1,579
+   * - Register port
+     - 2,617
+     - 2,524
+   * - Resets and SRAM wrappers
+     - 43
+     - 39
+   * - Total
+     - 17,596
+     - 11,239
+
+The merge's compare, rank and select logic is optimized together with the threshold stage, so their counts are
+given together.
+
+Power
+-----
 
 Power uses M8 and M9 for the top mesh and block pins, M5 and M6 straps and M1 and M2 rails, with M5 straps across the
 SRAMs' M4 supply stripes. Signals use M1 to M7. The static drop limit is 2.5% of each rail with each SRAM at 3 mW.

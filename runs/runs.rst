@@ -1,0 +1,47 @@
+Runs
+====
+
+One row per layout run that decided something. Setup slack is the worst at SS, hold the worst over SS and FF in
+both modes, all on extracted wires of the final layout. Overflow counts global-route edges over their real
+capacity, and DRC counts the router's own markers after the last detailed route. Area is the standard-cell area
+without fill, and utilization counts cells, taps and SRAMs over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 8 10 9 7 20
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `001-first-route <001-first-route.rst>`_
+     - GDS
+     - +31.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 3,142 um2, 57.1%
+   * - `002-scan-enable-and-ports <002-scan-enable-and-ports.rst>`_
+     - GDS
+     - +20.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 3,175 um2, 57.3%
+   * - `003-register-copies <003-register-copies.rst>`_ (withdrawn)
+     - GDS
+     - +34.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,193 um2, 57.4%
+
+The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
+and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them.
