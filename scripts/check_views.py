@@ -1,0 +1,399 @@
+#!/usr/bin/env python3
+"""Hold the hand-off views to the routed layout and to each other."""
+
+import argparse
+import os
+import re
+import sys
+
+CELL = "knn_scorer"
+CORNERS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}   # volts, degrees C of the kit's libraries
+SLOW_TO_FAST = ("SS", "TT", "FF")
+REFERENCE_SLEW_PS = 20.0
+REFERENCE_LOAD_FF = 5.0                    # the output load of the constraints
+POWER_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+FILES = ("knn_scorer.lef", "knn_scorer.v", "knn_scorer.spef", "knn_scorer.gds", "knn_scorer.sdc",
+         "knn_scorer_SS.lib", "knn_scorer_TT.lib", "knn_scorer_FF.lib")
+
+
+class CheckError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def differences(expected, found):
+    missing = sorted(set(expected) - set(found))
+    extra = sorted(set(found) - set(expected))
+    turned = sorted(name for name in set(expected) & set(found) if expected[name] != found[name])
+    return missing, extra, turned
+
+
+def describe(missing, extra, turned):
+    return f"missing {missing[:4]}, extra {extra[:4]}, other direction {turned[:4]}"
+
+
+# NETLIST AND DEF
+
+def read_ports(path):
+    """Port bits of the top module and their directions."""
+    with open(path) as handle:
+        text = handle.read()
+    header = re.search(rf"^module {CELL}\s*\(([^;]*)\);(.*?)^endmodule", text, re.M | re.S)
+    if not header:
+        raise CheckError(f"{path}: no module {CELL}")
+    names = [name.strip() for name in header.group(1).split(",")]
+    ports = {}
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;",
+                                                header.group(2), re.M):
+        if msb == "":
+            ports[name] = direction
+            continue
+        low, high = sorted((int(msb), int(lsb)))
+        for bit in range(low, high + 1):
+            ports[f"{name}[{bit}]"] = direction
+    declared = {re.sub(r"\[\d+\]$", "", name) for name in ports}
+    if declared != set(names):
+        raise CheckError(f"{path}: port list and declarations differ: {sorted(declared ^ set(names))[:4]}")
+    return ports
+
+
+def read_die(path):
+    """Die width and height in um, from the DEF's header."""
+    units = die = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+            if match:
+                die = [int(value) for value in match.groups()]
+                break
+            if line.startswith(("COMPONENTS", "PINS")):
+                break
+    if not units or not die:
+        raise CheckError(f"{path}: no UNITS or rectangular DIEAREA")
+    return (die[2] - die[0]) / units, (die[3] - die[1]) / units
+
+
+# LEF
+
+def read_lef(path):
+    with open(path) as handle:
+        text = handle.read()
+    macros = re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.M | re.S)
+    if len(macros) != 1:
+        raise CheckError(f"{path}: {len(macros)} macros, one expected")
+    name, body = macros[0]
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+    kind = re.search(r"^\s*CLASS (\w+)", body, re.M)
+    if not size or not kind:
+        raise CheckError(f"{path}: no SIZE or CLASS")
+    pins, power = {}, {}
+    for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+)", pin_body)
+        use = re.search(r"USE (\w+)", pin_body)
+        if not re.search(r"^\s*LAYER \S+ ;\s*$\s*RECT", pin_body, re.M):
+            raise CheckError(f"{path}: pin {pin} has no shape")
+        if use and use.group(1) in ("POWER", "GROUND"):
+            power[pin] = use.group(1)
+        elif direction:
+            pins[pin] = direction.group(1).lower()
+        else:
+            raise CheckError(f"{path}: pin {pin} has no direction")
+    return {"name": name, "class": kind.group(1), "size": (float(size.group(1)), float(size.group(2))),
+            "pins": pins, "power": power}
+
+
+# LIBERTY
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.complex = {}
+        self.children = []
+
+    def find(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+
+TOKEN = re.compile(r'\s*(?:(\})\s*;?|([A-Za-z_][\w.]*)\s*(?:\(((?:"[^"]*"|[^")])*)\))?\s*'
+                   r'(?::\s*("[^"]*"|[^;{}\n]*?)\s*)?([;{]))')
+
+
+def parse_liberty(path):
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"\\\s*\n", "", text)
+    stack = []
+    root = None
+    position = 0
+    end = len(text.rstrip())
+    while position < end:
+        match = TOKEN.match(text, position)
+        if not match:
+            raise CheckError(f"{path}: unparsed text at offset {position}: '{text[position:position + 60].strip()}'")
+        position = match.end()
+        close, name, args, value, terminator = match.groups()
+        if close:
+            if not stack:
+                raise CheckError(f"{path}: unmatched closing brace at offset {match.start()}")
+            group = stack.pop()
+            if not stack:
+                root = group
+            continue
+        if not stack and root is not None:
+            raise CheckError(f"{path}: text after the library group")
+        arguments = [item.strip().strip('"') for item in args.split(",")] if args is not None else []
+        if terminator == "{":
+            group = Group(name, arguments)
+            if stack:
+                stack[-1].children.append(group)
+            stack.append(group)
+        elif not stack:
+            raise CheckError(f"{path}: '{name}' outside the library group")
+        elif value is not None:
+            stack[-1].attributes[name] = value.strip('"')
+        else:
+            stack[-1].complex.setdefault(name, []).append(arguments)
+    if stack or root is None or root.kind != "library":
+        raise CheckError(f"{path}: the library group is not closed")
+    return root
+
+
+def numbers(arguments):
+    return [float(value) for item in arguments for value in item.split(",") if value.strip()]
+
+
+def lookup(table, templates, point):
+    """Bilinear value of a table at point, a dict from template variable to value, extrapolated at the edges."""
+    template = templates.get(table.args[0] if table.args else "scalar")
+    variables = template["variables"] if template else []
+    values = numbers(table.complex.get("values", [[]])[0])
+    if not variables:
+        return values[0]
+    axes = []
+    for number, variable in enumerate(variables, 1):
+        index = table.complex.get(f"index_{number}", [template.get(f"index_{number}")])[0]
+        if index is None:
+            raise CheckError(f"table {table.kind} has no index_{number}")
+        axes.append((numbers(index), point[variable]))
+
+    def bracket(axis, value):
+        if len(axis) == 1:
+            return 0, 0, 0.0
+        low = max(0, min(len(axis) - 2, sum(1 for item in axis if item <= value) - 1))
+        return low, low + 1, (value - axis[low]) / (axis[low + 1] - axis[low])
+    if len(axes) == 1:
+        low, high, share = bracket(*axes[0])
+        return values[low] + share * (values[high] - values[low])
+    (row_axis, row_value), (column_axis, column_value) = axes
+    width = len(column_axis)
+    row_low, row_high, row_share = bracket(row_axis, row_value)
+    column_low, column_high, column_share = bracket(column_axis, column_value)
+
+    def at(row, column):
+        return values[row * width + column]
+    low = at(row_low, column_low) + column_share * (at(row_low, column_high) - at(row_low, column_low))
+    high = at(row_high, column_low) + column_share * (at(row_high, column_high) - at(row_high, column_low))
+    return low + row_share * (high - low)
+
+
+def read_model(path):
+    library = parse_liberty(path)
+    if library.attributes.get("time_unit") != "1ps" or library.complex.get("capacitive_load_unit") != [["1", "fF"]]:
+        raise CheckError(f"{path}: units other than ps and fF")
+    templates = {}
+    for template in library.find("lu_table_template"):
+        entry = {"variables": [template.attributes[key] for key in ("variable_1", "variable_2")
+                               if key in template.attributes]}
+        for number in (1, 2):
+            if f"index_{number}" in template.complex:
+                entry[f"index_{number}"] = template.complex[f"index_{number}"][0]
+        templates[template.args[0]] = entry
+    cells = library.find("cell")
+    if len(cells) != 1:
+        raise CheckError(f"{path}: {len(cells)} cells, one expected")
+    pins = {}
+    for group in cells[0].children:
+        bits = group.find("pin") if group.kind == "bus" else [group] if group.kind == "pin" else []
+        if group.kind == "bus" and not bits:
+            raise CheckError(f"{path}: bus {group.args[0]} has no bit pins")
+        for pin in bits:
+            if "direction" not in pin.attributes:
+                raise CheckError(f"{path}: pin {pin.args[0]} has no direction")
+            pins[pin.args[0]] = pin
+    conditions = {group.args[0]: group.attributes for group in library.find("operating_conditions")}
+    return {"library": library, "cell": cells[0].args[0], "templates": templates, "pins": pins,
+            "conditions": conditions}
+
+
+def reference_point():
+    return {"input_net_transition": REFERENCE_SLEW_PS, "related_pin_transition": REFERENCE_SLEW_PS,
+            "constrained_pin_transition": REFERENCE_SLEW_PS, "total_output_net_capacitance": REFERENCE_LOAD_FF}
+
+
+def arcs(model, pin_name, timing_type, late=True):
+    """Tables of the pin's arcs of one type; late arcs carry no sdf_cond, early ones do."""
+    pin = model["pins"].get(pin_name)
+    if pin is None:
+        return []
+    found = []
+    for timing in pin.find("timing"):
+        if timing.attributes.get("timing_type") != timing_type:
+            continue
+        if timing_type in ("rising_edge", "falling_edge") and ("sdf_cond" in timing.attributes) == late:
+            continue
+        found.append(timing)
+    return found
+
+
+def worst(model, pin_name, timing_type, table_kinds):
+    values = [lookup(table, model["templates"], reference_point())
+              for timing in arcs(model, pin_name, timing_type) for kind in table_kinds
+              for table in timing.find(kind)]
+    return max(values) if values else None
+
+
+def bus_worst(model, prefix, timing_type, table_kinds):
+    values = [worst(model, name, timing_type, table_kinds) for name in model["pins"]
+              if re.fullmatch(rf"{prefix}\[\d+\]", name)]
+    values = [value for value in values if value is not None]
+    return max(values) if values else None
+
+
+def clock_to_output(model):
+    """Late clock-to-output delay of every output with an arc, at the reference point."""
+    delays = {}
+    for name, pin in model["pins"].items():
+        if pin.attributes["direction"] == "output":
+            delay = worst(model, name, "rising_edge", ("cell_rise", "cell_fall"))
+            if delay is not None:
+                delays[name] = delay
+    return delays
+
+
+# CHECKS
+
+def check_corner(report, corner, model):
+    voltage, temperature = CORNERS[corner]
+    library = model["library"]
+    name = library.args[0] if library.args else ""
+    default = library.attributes.get("default_operating_conditions")
+    conditions = model["conditions"].get(default, {})
+    figures = {
+        "voltage": conditions.get("voltage"), "temperature": conditions.get("temperature"),
+        "nom_voltage": library.attributes.get("nom_voltage"),
+        "nom_temperature": library.attributes.get("nom_temperature"),
+    }
+
+    def near(value, target):
+        try:
+            return abs(float(value) - target) < 1e-3
+        except (TypeError, ValueError):
+            return False
+    ok = (name == f"{CELL}_{corner}" and model["cell"] == CELL and default in model["conditions"]
+          and near(figures["voltage"], voltage) and near(figures["nom_voltage"], voltage)
+          and near(figures["temperature"], temperature) and near(figures["nom_temperature"], temperature))
+    report.check(f"lib.{corner}.corner", ok,
+                 f"library {name}, cell {model['cell']}, conditions {default} at {figures['voltage']} V and "
+                 f"{figures['temperature']} C, nominal {figures['nom_voltage']} V and {figures['nom_temperature']} C "
+                 f"(expected {CELL}_{corner} at {voltage} V and {temperature:g} C)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--routed", required=True, help="DEF of the routed layout")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        empty = [name for name in FILES if not os.path.isfile(os.path.join(args.views, name))
+                 or os.path.getsize(os.path.join(args.views, name)) == 0]
+        report.check("views.files", not empty, f"{len(FILES) - len(empty)} of {len(FILES)} present, missing or "
+                     f"empty: {empty}")
+        ports = read_ports(os.path.join(args.views, "knn_scorer.v"))
+        width, height = read_die(args.routed)
+        lef = read_lef(os.path.join(args.views, "knn_scorer.lef"))
+        models = {corner: read_model(os.path.join(args.views, f"knn_scorer_{corner}.lib")) for corner in CORNERS}
+
+        # LEF
+        report.check("lef.macro", lef["name"] == CELL and lef["class"] == "BLOCK",
+                     f"macro {lef['name']} of class {lef['class']}")
+        lef_width, lef_height = lef["size"]
+        report.check("lef.size", abs(lef_width - width) < 0.0005 and abs(lef_height - height) < 0.0005,
+                     f"{lef_width} by {lef_height} um, die {width} by {height} um")
+        found = differences(ports, lef["pins"])
+        report.check("lef.pins", not any(found) and lef["power"] == POWER_PINS,
+                     f"{len(lef['pins'])} signal pins against {len(ports)} ports, {describe(*found)}, "
+                     f"supply pins {lef['power']}")
+
+        # LIBERTY
+        for corner, model in models.items():
+            check_corner(report, corner, model)
+            directions = {name: pin.attributes["direction"] for name, pin in model["pins"].items()}
+            found = differences(ports, directions)
+            report.check(f"lib.{corner}.pins", not any(found),
+                         f"{len(directions)} pins against {len(ports)} ports, {describe(*found)}")
+
+        # A view timed with the wrong corner's libraries shows in the clock-to-output delays, which must fall from
+        # SS to TT to FF at every output.
+        delays = {corner: clock_to_output(models[corner]) for corner in SLOW_TO_FAST}
+        outputs = sorted(set.intersection(*(set(delays[corner]) for corner in SLOW_TO_FAST)))
+        unordered = [name for name in outputs
+                     if not delays["SS"][name] > delays["TT"][name] > delays["FF"][name]]
+        uneven = sorted(set.union(*(set(delays[corner]) for corner in SLOW_TO_FAST)) - set(outputs))
+        report.check("lib.corner_order", outputs and not unordered and not uneven,
+                     f"{len(outputs)} outputs with clock arcs at every corner, {len(unordered)} not slower at SS "
+                     f"than TT than FF {unordered[:3]}, {len(uneven)} with arcs at some corners only {uneven[:3]}")
+
+        # INTEGRATOR CONSTRAINTS
+        with open(os.path.join(args.views, "knn_scorer.sdc")) as handle:
+            constraints = handle.read()
+        leftovers = re.findall(r"^[^#\n]*(?:at_mean_arrival|mean_clock_arrival|/opt/signoff)[^\n]*", constraints,
+                               re.M)
+        references = len(re.findall(r"-reference_pin \[get_pins", constraints))
+        report.check("sdc.resolved", not leftovers and references > 0
+                     and re.search(r"^set_propagated_clock", constraints, re.M) is not None,
+                     f"{references} reference pins named, {len(leftovers)} lines that need the helper "
+                     f"{[line[:60] for line in leftovers[:2]]}")
+
+        # FIGURES
+        print(f"NOTE abstract: {lef_width} by {lef_height} um, {len(lef['pins'])} signal pins and "
+              f"{len(lef['power'])} supply pins")
+        for corner in SLOW_TO_FAST:
+            model = models[corner]
+            figures = {
+                "clk to score_dist": bus_worst(model, "score_dist", "rising_edge", ("cell_rise", "cell_fall")),
+                "pix_data setup": bus_worst(model, "pix_data", "setup_rising", ("rise_constraint", "fall_constraint")),
+                "pix_data hold": bus_worst(model, "pix_data", "hold_rising", ("rise_constraint", "fall_constraint")),
+                "clk insertion": worst(model, "clk", "max_clock_tree_path", ("cell_rise", "cell_fall")),
+            }
+            text = ", ".join(f"{name} {'none' if value is None else f'{value:.1f} ps'}"
+                             for name, value in figures.items())
+            print(f"NOTE {corner} at {REFERENCE_SLEW_PS:g} ps slew and {REFERENCE_LOAD_FF:g} fF, worst bit: {text}")
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        report.check("views.read", False, f"{type(error).__name__}: {error}")
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

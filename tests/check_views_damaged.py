@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Feed the views check damaged copies of the hand-off views: each damage must make its own check fail."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECK_VIEWS = ROOT / "scripts" / "check_views.py"
+LARGE_FILES = ("knn_scorer.spef", "knn_scorer.gds")
+
+
+# DAMAGES
+
+def lef_pin_gone(views):
+    """The abstract loses the pin of score_flag."""
+    path = views / "knn_scorer.lef"
+    text, count = re.subn(r"^  PIN score_flag\n.*?^  END score_flag\n", "", path.read_text(), flags=re.M | re.S)
+    path.write_text(text)
+    return count == 1, "lef.pins"
+
+
+def lef_size(views):
+    """The abstract is one micron wider than the die."""
+    path = views / "knn_scorer.lef"
+    text, count = re.subn(r"SIZE ([\d.]+) BY", lambda match: f"SIZE {float(match.group(1)) + 1.0:g} BY",
+                          path.read_text(), count=1)
+    path.write_text(text)
+    return count == 1, "lef.size"
+
+
+def netlist_port_added(views):
+    """The netlist gains an output that no view has."""
+    path = views / "knn_scorer.v"
+    text = path.read_text()
+    text, first = re.subn(r"^(module knn_scorer \()", r"\1spare_out,\n    ", text, count=1, flags=re.M)
+    text, second = re.subn(r"^( output score_flag;)$", r"\1\n output spare_out;", text, count=1, flags=re.M)
+    path.write_text(text)
+    return first == 1 and second == 1, "lef.pins"
+
+
+def liberty_direction(views):
+    """In the SS model, pix_valid becomes an output."""
+    path = views / "knn_scorer_SS.lib"
+    text, count = re.subn(r'(pin\("pix_valid"\) \{\s*direction : )input;', r"\1output;", path.read_text(), count=1)
+    path.write_text(text)
+    return count == 1, "lib.SS.pins"
+
+
+def liberty_conditions(views):
+    """The TT model carries the operating conditions of the SS libraries."""
+    path = views / "knn_scorer_TT.lib"
+    text = path.read_text()
+    text, first = re.subn(r"temperature : 25;", "temperature : 100;", text, count=1)
+    text, second = re.subn(r"voltage : 0\.7;", "voltage : 0.63;", text, count=1)
+    path.write_text(text)
+    return first == 1 and second == 1, "lib.TT.corner"
+
+
+def liberty_slow_as_fast(views):
+    """The FF model is the SS model under the FF name and conditions, as a session with both corners loaded gave."""
+    slow = (views / "knn_scorer_SS.lib").read_text()
+    fast = (views / "knn_scorer_FF.lib").read_text()
+    head = r"^.*?(?=^  lu_table_template)"
+    slow_head = re.search(head, slow, re.M | re.S)
+    fast_head = re.search(head, fast, re.M | re.S)
+    if not slow_head or not fast_head:
+        return False, "lib.corner_order"
+    (views / "knn_scorer_FF.lib").write_text(fast_head.group(0) + slow[slow_head.end():])
+    return True, "lib.corner_order"
+
+
+def liberty_truncated(views):
+    """The FF model stops halfway."""
+    path = views / "knn_scorer_FF.lib"
+    text = path.read_text()
+    path.write_text(text[:len(text) // 2])
+    return True, "views.read"
+
+
+def sdc_unresolved(views):
+    """The integrator's constraints still ask the helper for the reference register of clk."""
+    path = views / "knn_scorer.sdc"
+    text, count = re.subn(r"^set core_clock .*$", "set core_clock [at_mean_arrival clk]", path.read_text(), count=1,
+                          flags=re.M)
+    path.write_text(text)
+    return count == 1, "sdc.resolved"
+
+
+DAMAGES = [lef_pin_gone, lef_size, netlist_port_added, liberty_direction, liberty_conditions, liberty_slow_as_fast,
+           liberty_truncated, sdc_unresolved]
+
+
+# RUNS
+
+def run_check(views, routed):
+    result = subprocess.run([sys.executable, str(CHECK_VIEWS), "--views", str(views), "--routed", routed],
+                            capture_output=True, text=True)
+    found = {match.group(2): (match.group(1), match.group(3))
+             for match in re.finditer(r"^(PASS|FAIL) (\S+): (.*)$", result.stdout, re.M)}
+    return result.returncode, found
+
+
+def copy_views(source, target):
+    """The small views are copied, the parasitics and GDS only linked."""
+    target.mkdir()
+    for entry in source.iterdir():
+        if entry.is_file() and entry.name in LARGE_FILES:
+            os.symlink(entry.resolve(), target / entry.name)
+        elif entry.is_file():
+            shutil.copy(entry, target / entry.name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--routed", required=True, help="DEF of the routed layout")
+    args = parser.parse_args()
+
+    passed = failed = 0
+
+    def expect(name, ok, detail):
+        nonlocal passed, failed
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        passed += ok
+        failed += not ok
+
+    code, intact = run_check(args.views, args.routed)
+    expect("intact", code == 0 and all(state == "PASS" for state, _ in intact.values()),
+           f"exit {code}, {sum(state == 'PASS' for state, _ in intact.values())} of {len(intact)} checks pass")
+    with tempfile.TemporaryDirectory() as scratch:
+        for damage in DAMAGES:
+            views = Path(scratch) / damage.__name__
+            copy_views(Path(args.views), views)
+            applied, check = damage(views)
+            if not applied:
+                expect(f"damaged.{damage.__name__}", False, "the damage found nothing to change")
+                continue
+            code, found = run_check(views, args.routed)
+            state, detail = found.get(check, ("missing", ""))
+            expect(f"damaged.{damage.__name__}", code != 0 and state == "FAIL", f"{check} {state}: {detail[:140]}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
