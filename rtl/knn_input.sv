@@ -3,7 +3,7 @@ module knn_input #(
   parameter int LANES = 8
 ) (
   input  logic             clk,
-  input  logic [2:0]       core_reset,
+  input  logic [4:0]       core_reset,          // 0 control, 1 SRAM access, 2 group flags, 3-4 status
   input  logic             core_released,       // rst_n and its last two samples are high
   input  logic             core_in_reset,
   input  logic             rst_n,
@@ -22,7 +22,7 @@ module knn_input #(
   output logic             group_first,
   output logic             group_last,
   output logic             lookup_load,
-  output logic [4:0]       lookup_segment,
+  output logic [1:0][4:0]  lookup_segment,      // one copy per 16 segments
   input  logic             last_group,
 
   output logic [7:0]       sram_enable,
@@ -36,7 +36,7 @@ module knn_input #(
   input  logic [2:0]       window_sram,
   input  logic [7:0]       window_word,
   input  logic             window_half,
-  input  logic [7:0]       window_byte_enable,
+  input  logic [1:0][7:0]  window_byte_enable,  // one copy per half of each byte
   input  logic [31:0]      window_data,
   output logic             window_done,
   output logic [31:0]      window_read_data,
@@ -50,12 +50,16 @@ module knn_input #(
 
   // ACCEPTANCE
 
+  // The issuing flag and the segment have copies, loaded alike and each driving a fixed share of the loads, which
+  // keeps every flop within the fanout limit.
   logic                  accept;
   logic                  accepted;
   logic                  issuing;
+  logic                  issuing_address; // copy for the SRAM address register
   logic [GROUP_BITS-1:0] group;
   logic [GROUPS-3:0]     recent;        // acceptances at the last GROUPS - 2 edges
-  logic [4:0]            segment;
+  logic [4:0]            segment;         // SRAM address, and the lookup of segments 0 to 15
+  logic [4:0]            segment_lookup;  // copy for the lookup of segments 16 to 31
   logic                  gclk_pixel;
 
   assign accept = pix_valid & pix_ready;
@@ -75,10 +79,11 @@ module knn_input #(
   always_ff @(posedge gclk_pixel) begin
     pixel <= pix_data;
     segment <= pix_seg;
+    segment_lookup <= pix_seg;
   end
 
   assign lookup_load = accepted;
-  assign lookup_segment = segment;
+  assign lookup_segment = {segment_lookup, segment};
 
   // GROUP COUNTER
 
@@ -86,14 +91,17 @@ module knn_input #(
     if (core_reset[0]) begin
       accepted <= 1'b0;
       issuing <= 1'b0;
+      issuing_address <= 1'b0;
       group <= '0;
     end else begin
       accepted <= accept;
       if (accept) begin
         issuing <= 1'b1;
+        issuing_address <= 1'b1;
         group <= '0;
       end else if (issuing) begin
         issuing <= group != GROUP_BITS'(GROUPS - 1);
+        issuing_address <= group != GROUP_BITS'(GROUPS - 1);
         group <= group + 1'b1;
       end
     end
@@ -158,7 +166,7 @@ module knn_input #(
   end
 
   always_ff @(posedge clk) begin
-    if (issuing)
+    if (issuing_address)
       sram_address <= {segment, group[GROUP_BITS-1 -: 3]};
     else if (window_start)
       sram_address <= window_word;
@@ -166,7 +174,7 @@ module knn_input #(
 
   // WINDOW DATA
 
-  logic [7:0][3:0] word_select;         // one copy per 16 bits of read data
+  logic [7:0][7:0] word_select;         // one copy per byte of read data
   logic [1:0]      half_select;         // one copy per 16 bits of the returned half
   logic [63:0]     stored_word;
   logic [63:0]     merged_word;
@@ -174,7 +182,7 @@ module knn_input #(
 
   always_ff @(posedge clk) begin
     for (int sram = 0; sram < 8; sram++)
-      word_select[sram] <= {4{window_enable[sram]}};
+      word_select[sram] <= {8{window_enable[sram]}};
     half_select <= {2{window_half}};
   end
 
@@ -182,10 +190,11 @@ module knn_input #(
   always_comb begin
     stored_word = '0;
     for (int sram = 0; sram < 8; sram++)
-      for (int part = 0; part < 4; part++)
-        stored_word[16*part +: 16] = stored_word[16*part +: 16] | ({16{word_select[sram][part]}} & sram_read_data[sram][16*part +: 16]);
+      for (int index = 0; index < 8; index++)
+        stored_word[8*index +: 8] = stored_word[8*index +: 8] | ({8{word_select[sram][index]}} & sram_read_data[sram][8*index +: 8]);
     for (int index = 0; index < 8; index++)
-      merged_word[8*index +: 8] = window_byte_enable[index] ? window_data[8*(index % 4) +: 8] : stored_word[8*index +: 8];
+      for (int half = 0; half < 2; half++)
+        merged_word[8*index + 4*half +: 4] = window_byte_enable[half][index] ? window_data[8*(index % 4) + 4*half +: 4] : stored_word[8*index + 4*half +: 4];
   end
 
   knn_clock_gate u_gate_window (.clk(clk), .enable(window_commit), .test_enable(scan_en), .gated_clk(gclk_window));
@@ -207,7 +216,7 @@ module knn_input #(
   logic [3:0] stage_last;
 
   always_ff @(posedge clk) begin
-    if (core_reset[1]) begin
+    if (core_reset[2]) begin
       issue_valid <= 1'b0;
       issue_first <= 1'b0;
       issue_last <= 1'b0;
@@ -232,18 +241,24 @@ module knn_input #(
 
   // STATUS
 
-  logic       score_given;
-  logic [1:0] in_flight;
+  logic        score_given;
+  logic [15:0] score_count_next;
+  logic [1:0]  in_flight;
 
   // Same condition as the score register's valid bit, so SCORES counts at the edge that
   // raises score_valid.
   assign score_given = last_group & rst_n & ~core_in_reset;
+  assign score_count_next = score_count + 16'(score_given);
 
   always_ff @(posedge clk) begin
-    if (core_reset[2])
-      score_count <= '0;
+    if (core_reset[3])
+      score_count[7:0] <= '0;
     else
-      score_count <= score_count + 16'(score_given);
+      score_count[7:0] <= score_count_next[7:0];
+    if (core_reset[4])
+      score_count[15:8] <= '0;
+    else
+      score_count[15:8] <= score_count_next[15:8];
   end
 
   always_ff @(posedge clk) begin

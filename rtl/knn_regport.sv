@@ -4,7 +4,7 @@ module knn_regport #(
 ) (
   input  logic              aclk,
   input  logic [12:0]       axi_reset,          // logic reset replicas
-  input  logic [2:0]        axi_in_reset,       // indicator replicas
+  input  logic [4:0]        axi_in_reset,       // 0 port control, 1-2 THRESHOLD and 3-4 K_MINUS_1 write data
   input  logic              core_in_reset,
   input  logic              scan_en,
 
@@ -35,7 +35,7 @@ module knn_regport #(
   output logic [2:0]        window_sram,
   output logic [7:0]        window_word,
   output logic              window_half,
-  output logic [7:0]        window_byte_enable,
+  output logic [1:0][7:0]   window_byte_enable, // one copy per half of each byte
   output logic [31:0]       window_data,
   input  logic              window_done,
   input  logic [31:0]       window_read_data,
@@ -103,7 +103,7 @@ module knn_regport #(
   logic        access_window;
   logic        read_id;
   logic        read_status;
-  logic [31:0] read_segment;
+  logic [1:0][31:0] read_segment;       // one copy per 16 bits of read data
   logic [1:0]  read_window;             // one copy per 16 bits of read data
   logic [1:0][3:0] strobe;              // one copy per 16 segments
   logic        gclk_access;
@@ -116,13 +116,13 @@ module knn_regport #(
     access_window <= ~hit_error & hit_window;
     read_id <= ~offered_write & ~hit_error & hit_id;
     read_status <= ~offered_write & ~hit_error & hit_status;
-    read_segment <= offered_write ? '0 : hit_segment_index;
+    read_segment <= {2{offered_write ? '0 : hit_segment_index}};
     read_window <= {2{~offered_write & ~hit_error & hit_window}};
     strobe <= {2{s_axi_wstrb}};
     window_sram <= address[5:3];
     window_word <= address[13:6];
     window_half <= address[2];
-    window_byte_enable <= offered_write ? (address[2] ? {s_axi_wstrb, 4'b0000} : {4'b0000, s_axi_wstrb}) : 8'h00;
+    window_byte_enable <= {2{offered_write ? (address[2] ? {s_axi_wstrb, 4'b0000} : {4'b0000, s_axi_wstrb}) : 8'h00}};
     window_data <= s_axi_wdata;
   end
 
@@ -165,18 +165,24 @@ module knn_regport #(
 
   // READ DATA
 
-  logic [31:0] status;
-  logic [31:0] segment_value;
-  logic [31:0] window_value;
-  logic [31:0] read_value;
-  logic        gclk_read;
+  logic [31:0]       status;
+  logic [31:0][31:0] segment_word;
+  logic [31:0]       segment_value;
+  logic [31:0]       window_value;
+  logic [31:0]       read_value;
+  logic              gclk_read;
 
   assign status = {15'h0000, busy, score_count};
+
+  for (genvar segment = 0; segment < 32; segment++) begin : g_segment_word
+    assign segment_word[segment] = {6'b000000, config_k_minus_1[segment], 5'b00000, config_threshold[segment]};
+  end
 
   always_comb begin
     segment_value = '0;
     for (int segment = 0; segment < 32; segment++)
-      segment_value = segment_value | ({32{read_segment[segment]}} & {6'b000000, config_k_minus_1[segment], 5'b00000, config_threshold[segment]});
+      for (int part = 0; part < 2; part++)
+        segment_value[16*part +: 16] = segment_value[16*part +: 16] | ({16{read_segment[part][segment]}} & segment_word[segment][16*part +: 16]);
   end
 
   for (genvar part = 0; part < 2; part++) begin : g_window_value
@@ -219,16 +225,21 @@ module knn_regport #(
 
   // While the port is in reset the write data holds the reset values, so the segment
   // registers reset through their own write path with the gates opened by the reset.
+  // THRESHOLD and K_MINUS_1 take separate indicator copies, for the fanout limit.
   for (genvar copy = 0; copy < 2; copy++) begin : g_segment_data
-    knn_clock_gate u_gate (.clk(aclk), .enable(idle | axi_in_reset[1 + copy]), .test_enable(scan_en), .gated_clk(gclk_segment_data[copy]));
+    knn_clock_gate u_gate (.clk(aclk), .enable(idle | axi_in_reset[3 + copy]), .test_enable(scan_en), .gated_clk(gclk_segment_data[copy]));
 
     logic [20:0] data;
 
     always_ff @(posedge gclk_segment_data[copy]) begin
       if (axi_in_reset[1 + copy])
-        data <= {2'b00, 19'h7FFFF};
+        data[18:0] <= 19'h7FFFF;
       else
-        data <= {s_axi_wdata[25:24], s_axi_wdata[18:0]};
+        data[18:0] <= s_axi_wdata[18:0];
+      if (axi_in_reset[3 + copy])
+        data[20:19] <= 2'b00;
+      else
+        data[20:19] <= s_axi_wdata[25:24];
     end
 
     assign segment_data[copy] = data;

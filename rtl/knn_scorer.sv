@@ -47,12 +47,12 @@ module knn_scorer #(
 
   logic        core_released;
   logic        core_in_reset;
-  logic [7:0]  core_reset;              // 0-2 input stage, 3 lanes 0-3, 4 lanes 4-7, 5 sorter, 6-7 threshold
+  logic [10:0] core_reset;              // 0-4 input stage, 5 lanes 0-3, 6 lanes 4-7, 7 sorter, 8-10 threshold
   logic        axi_released;
-  logic [2:0]  axi_in_reset;
+  logic [4:0]  axi_in_reset;            // 0 port control and input stage, 1-4 segment write data
   logic [12:0] axi_reset;               // 0-7 segment registers, 8-11 read data, 12 port control
 
-  knn_reset_sync #(.DEPTH(3), .COPIES(8), .INDICATOR_COPIES(1)) u_core_reset (
+  knn_reset_sync #(.DEPTH(3), .COPIES(11), .INDICATOR_COPIES(1)) u_core_reset (
     .clk(clk),
     .reset_n(rst_n),
     .released(core_released),
@@ -60,7 +60,7 @@ module knn_scorer #(
     .logic_reset(core_reset)
   );
 
-  knn_reset_sync #(.DEPTH(2), .COPIES(13), .INDICATOR_COPIES(3)) u_axi_reset (
+  knn_reset_sync #(.DEPTH(2), .COPIES(13), .INDICATOR_COPIES(5)) u_axi_reset (
     .clk(aclk),
     .reset_n(s_axi_aresetn),
     .released(axi_released),
@@ -77,7 +77,7 @@ module knn_scorer #(
   logic             group_first;
   logic             group_last;
   logic             lookup_load;
-  logic [4:0]       lookup_segment;
+  logic [1:0][4:0]  lookup_segment;
   logic             last_group;
   logic [7:0]       sram_enable;
   logic             sram_write;
@@ -89,7 +89,7 @@ module knn_scorer #(
   logic [2:0]       window_sram;
   logic [7:0]       window_word;
   logic             window_half;
-  logic [7:0]       window_byte_enable;
+  logic [1:0][7:0]  window_byte_enable;
   logic [31:0]      window_data;
   logic             window_done;
   logic [31:0]      window_read_data;
@@ -98,7 +98,7 @@ module knn_scorer #(
 
   knn_input #(.LANES(LANES)) u_input (
     .clk(clk),
-    .core_reset(core_reset[2:0]),
+    .core_reset(core_reset[4:0]),
     .core_released(core_released),
     .core_in_reset(core_in_reset),
     .rst_n(rst_n),
@@ -172,7 +172,7 @@ module knn_scorer #(
 
     knn_lane u_lane (
       .clk(clk),
-      .core_reset(core_reset[3 + lane * 2 / LANES]),
+      .core_reset(core_reset[5 + lane * 2 / LANES]),
       .scan_en(scan_en),
       .copy_load(copy_load),
       .pixel(pixel),
@@ -186,7 +186,7 @@ module knn_scorer #(
 
   logic [3:0][18:0] smallest;
   logic             sorted_valid;
-  logic             sorted_first;
+  logic [2:0]       sorted_first;
   logic             sorted_last;
   logic [7:0][18:0] candidate;
   logic [7:0][3:0]  candidate_rank;
@@ -196,7 +196,7 @@ module knn_scorer #(
 
   knn_sorter #(.LANES(LANES)) u_sorter (
     .clk(clk),
-    .core_reset(core_reset[5]),
+    .core_reset(core_reset[7]),
     .scan_en(scan_en),
     .distance(distance),
     .in_valid(group_valid),
@@ -223,7 +223,7 @@ module knn_scorer #(
 
   knn_threshold u_threshold (
     .clk(clk),
-    .core_reset(core_reset[7:6]),
+    .core_reset(core_reset[10:8]),
     .scan_en(scan_en),
     .rst_n(rst_n),
     .core_in_reset(core_in_reset),

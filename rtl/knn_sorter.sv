@@ -11,22 +11,28 @@ module knn_sorter #(
   input  logic                   in_last,
   output logic [3:0][18:0]       smallest,
   output logic                   out_valid,
-  output logic                   out_first,
+  output logic [2:0]             out_first,     // copies for the merge's ranks
   output logic                   out_last
 );
 
   // X TRANSPORT REGISTERS
 
-  logic [LANES-1:0][18:0] candidate;
-  logic                   candidate_valid;
-  logic                   candidate_first;
-  logic                   candidate_last;
-  logic                   gclk_candidate;
+  localparam int HALF = LANES / 2;
+  localparam int NEAR = 0;
+  localparam int FAR = 1;
+
+  // Each distance is registered twice to keep every flop within the fanout limit. The NEAR copy feeds the compares
+  // with the lanes of its own half and the one-hot select, the FAR copy the compares with the other half.
+  logic [1:0][LANES-1:0][18:0] candidate;
+  logic                        candidate_valid;
+  logic                        candidate_first;
+  logic                        candidate_last;
+  logic                        gclk_candidate;
 
   knn_clock_gate u_gate_candidate (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gated_clk(gclk_candidate));
 
   always_ff @(posedge gclk_candidate)
-    candidate <= distance;
+    candidate <= {2{distance}};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -49,7 +55,10 @@ module knn_sorter #(
     precedes = '0;
     for (int i = 0; i < LANES; i++) begin
       for (int j = i + 1; j < LANES; j++) begin
-        precedes[i][j] = candidate[i] <= candidate[j];
+        if (i / HALF == j / HALF)
+          precedes[i][j] = candidate[NEAR][i] <= candidate[NEAR][j];
+        else
+          precedes[i][j] = candidate[FAR][i] <= candidate[FAR][j];
         precedes[j][i] = ~precedes[i][j];
       end
     end
@@ -60,8 +69,6 @@ module knn_sorter #(
   // The lanes ahead of a candidate are counted one-hot, first in pairs, then in halves of
   // the array, then in all. One-hot sums of small counts are two gate levels each, which
   // keeps the rank nearly as shallow as the merge's.
-  localparam int HALF = LANES / 2;
-
   logic [LANES-1:0][3:0] rank_onehot;
 
   for (genvar i = 0; i < LANES; i++) begin : g_rank
@@ -109,7 +116,7 @@ module knn_sorter #(
     smallest_next = '0;
     for (int position = 0; position < 4; position++)
       for (int i = 0; i < LANES; i++)
-        smallest_next[position] = smallest_next[position] | ({19{rank_onehot[i][position]}} & candidate[i]);
+        smallest_next[position] = smallest_next[position] | ({19{rank_onehot[i][position]}} & candidate[NEAR][i]);
   end
 
   knn_clock_gate u_gate_smallest (.clk(clk), .enable(candidate_valid), .test_enable(scan_en), .gated_clk(gclk_smallest));
@@ -120,11 +127,11 @@ module knn_sorter #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       out_valid <= 1'b0;
-      out_first <= 1'b0;
+      out_first <= '0;
       out_last <= 1'b0;
     end else begin
       out_valid <= candidate_valid;
-      out_first <= candidate_first;
+      out_first <= {3{candidate_first}};
       out_last <= candidate_last;
     end
   end

@@ -1,12 +1,12 @@
 // Threshold and score stage: per-segment k and threshold, and the score register.
 module knn_threshold (
   input  logic              clk,
-  input  logic [1:0]        core_reset,        // copy 0 for the distance, copy 1 for the rest
+  input  logic [2:0]        core_reset,        // 0 and 1 for the halves of the distance, 2 for the rest
   input  logic              scan_en,
   input  logic              rst_n,
   input  logic              core_in_reset,
   input  logic              lookup_load,
-  input  logic [4:0]        lookup_segment,
+  input  logic [1:0][4:0]   lookup_segment,    // one copy per 16 segments
   input  logic [31:0][1:0]  config_k_minus_1,
   input  logic [31:0][18:0] config_threshold,
   input  logic              first_group,
@@ -32,7 +32,7 @@ module knn_threshold (
     k_minus_1_next = '0;
     threshold_next = '0;
     for (int segment = 0; segment < 32; segment++) begin
-      segment_select[segment] = lookup_segment == 5'(segment);
+      segment_select[segment] = lookup_segment[segment / 16] == 5'(segment);
       k_minus_1_next = k_minus_1_next | ({2{segment_select[segment]}} & config_k_minus_1[segment]);
       threshold_next = threshold_next | ({19{segment_select[segment]}} & config_threshold[segment]);
     end
@@ -48,24 +48,24 @@ module knn_threshold (
   always_ff @(posedge gclk_lookup) begin
     lookup_k_minus_1 <= k_minus_1_next;
     lookup_threshold <= threshold_next;
-    lookup_seg <= lookup_segment;
+    lookup_seg <= lookup_segment[0];
   end
 
   // PIXEL SETTINGS
 
   // Two pixels are in flight, so the settings move here at the first group and stay until
   // the score. k is kept one-hot to save a decode on the score path.
-  logic [3:0]  pixel_k_select;
-  logic [18:0] pixel_threshold;
-  logic [4:0]  pixel_seg;
-  logic        gclk_pixel;
+  logic [3:0][1:0]  pixel_k_select;     // one copy per half of the distance, for the fanout limit
+  logic [1:0][18:0] pixel_threshold;    // one copy per four candidates, for the fanout limit
+  logic [4:0]       pixel_seg;
+  logic             gclk_pixel;
 
   knn_clock_gate u_gate_pixel (.clk(clk), .enable(first_group), .test_enable(scan_en), .gated_clk(gclk_pixel));
 
   always_ff @(posedge gclk_pixel) begin
     for (int position = 0; position < 4; position++)
-      pixel_k_select[position] <= lookup_k_minus_1 == 2'(position);
-    pixel_threshold <= lookup_threshold;
+      pixel_k_select[position] <= {2{lookup_k_minus_1 == 2'(position)}};
+    pixel_threshold <= {2{lookup_threshold}};
     pixel_seg <= lookup_seg;
   end
 
@@ -84,7 +84,7 @@ module knn_threshold (
     placed_dist = '0;
     placed_above = '0;
     for (int entry = 0; entry < 8; entry++) begin
-      above[entry] = candidate[entry] > pixel_threshold;
+      above[entry] = candidate[entry] > pixel_threshold[entry / 4];
       for (int position = 0; position < 4; position++) begin
         placed_dist[position] = placed_dist[position] | ({19{candidate_rank[entry][position]}} & candidate[entry]);
         placed_above[position] = placed_above[position] | (candidate_rank[entry][position] & above[entry]);
@@ -93,8 +93,9 @@ module knn_threshold (
     dist_next = '0;
     flag_next = 1'b0;
     for (int position = 0; position < 4; position++) begin
-      dist_next = dist_next | ({19{pixel_k_select[position]}} & placed_dist[position]);
-      flag_next = flag_next | (pixel_k_select[position] & placed_above[position]);
+      dist_next[9:0] = dist_next[9:0] | ({10{pixel_k_select[position][0]}} & placed_dist[position][9:0]);
+      dist_next[18:10] = dist_next[18:10] | ({9{pixel_k_select[position][1]}} & placed_dist[position][18:10]);
+      flag_next = flag_next | (pixel_k_select[position][1] & placed_above[position]);
     end
   end
 
@@ -110,14 +111,18 @@ module knn_threshold (
 
   assign score_accept = rst_n & ~core_in_reset;
 
-  knn_clock_gate u_gate_score (.clk(clk), .enable(last_group | core_reset[0]), .test_enable(scan_en), .gated_clk(gclk_score));
+  knn_clock_gate u_gate_score (.clk(clk), .enable(last_group | core_reset[2]), .test_enable(scan_en), .gated_clk(gclk_score));
 
   always_ff @(posedge gclk_score) begin
     if (core_reset[0])
-      score_dist <= '0;
+      score_dist[9:0] <= '0;
     else if (score_accept)
-      score_dist <= dist_next;
-    if (core_reset[1]) begin
+      score_dist[9:0] <= dist_next[9:0];
+    if (core_reset[1])
+      score_dist[18:10] <= '0;
+    else if (score_accept)
+      score_dist[18:10] <= dist_next[18:10];
+    if (core_reset[2]) begin
       score_flag <= 1'b0;
       score_seg <= '0;
     end else if (score_accept) begin
@@ -127,7 +132,7 @@ module knn_threshold (
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset[1])
+    if (core_reset[2])
       score_valid <= 1'b0;
     else
       score_valid <= last_group & score_accept;
