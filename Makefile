@@ -5,7 +5,7 @@
 PYTHON ?= python3
 BUILD  := build
 
-.PHONY: all model cases bench signoff signoff-function signoff-early ci clean
+.PHONY: all model cases bench signoff own-checks signoff-function signoff-early ci clean
 all: synth
 
 include tools/tools.mk
@@ -21,9 +21,24 @@ cases:
 
 # SIGN-OFF
 
-# The whole sign-off, from a layout rebuilt as far as its inputs changed
+# The whole sign-off, from a layout rebuilt as far as its inputs changed, then the project's own checks of what the
+# sign-off command does not measure. Both run to the end; either failing fails the target.
+OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-reset-x views
+
 signoff: $(SIGNOFF_INPUTS)
-	signoff run signoff/knn_scorer.toml
+	@status=0; \
+	signoff run signoff/knn_scorer.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The bench, coverage and mutants on the RTL, and the constraints and taps on the placed layout
 signoff-function:
