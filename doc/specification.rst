@@ -181,8 +181,8 @@ facing west. Lane i sits immediately west of its SRAM, lanes 0 to 3 in the south
 so each column holds two lanes. The band between the rows carries the pixel broadcast and the distances east.
 
 The core is sized for 53% utilization of cells and macros, at 2:1. The flow derives it from the synthesized
-netlist: about 2,610 um\ :sup:`2` of cells and 8 x 702 = 5,618 um\ :sup:`2` of SRAM need (2,610 + 5,618) / 0.53
-= 15,530 um\ :sup:`2`, which at 2:1 gives a core of 176.3 x 88.0 um inside a die of 180.6 x 92.3 um. The plan
+netlist: about 2,710 um\ :sup:`2` of cells and 8 x 702 = 5,618 um\ :sup:`2` of SRAM need (2,710 + 5,618) / 0.53
+= 15,700 um\ :sup:`2`, which at 2:1 gives a core of 177.3 x 88.6 um inside a die of 181.6 x 92.9 um. The plan
 expected twice the cell area and a band of about 19 um between the SRAM rows. At the real size the two rows of
 42 um leave only 4 um, which their 2 um halos fill, so the pixel broadcast and the distances cross over the SRAMs
 on M5 to M7. The SRAMs block only M1 to M4.
@@ -190,8 +190,9 @@ on M5 to M7. The SRAMs block only M1 to M4.
 Size
 ----
 
-Synthesis at the SS corner gives these counts (run S1 in ``runs/``). The lane count stays at 8, the legal value
-nearest the planned 50,000 cells. The plan's estimate of about 4,500 cells a lane was high, because each square
+Synthesis at the SS corner gives these counts, with the register copies of run 004 in ``runs/`` (the 4-lane count
+is from the first synthesis, before the copies). The lane count stays at 8, the legal value nearest the planned
+50,000 cells. The plan's estimate of about 4,500 cells a lane was high, because each square
 maps to far fewer cells than a general multiplier.
 
 .. list-table::
@@ -201,25 +202,25 @@ maps to far fewer cells than a general multiplier.
      - Cells, 8 lanes
      - Cells, 4 lanes
    * - Input stage
-     - 774
+     - 809
      - 803
    * - Lanes
-     - 11,010
+     - 11,035
      - 5,665
    * - Sorter
-     - 1,623
+     - 1,851
      - 629
    * - Merge, threshold and output
-     - 1,529
+     - 1,648
      - 1,579
    * - Register port
-     - 2,617
+     - 2,693
      - 2,524
    * - Resets and SRAM wrappers
-     - 43
+     - 50
      - 39
    * - Total
-     - 17,596
+     - 18,086
      - 11,239
 
 The merge's compare, rank and select logic is optimized together with the threshold stage, so their counts are
@@ -230,3 +231,9 @@ Power
 
 Power uses M8 and M9 for the top mesh and block pins, M5 and M6 straps and M1 and M2 rails, with M5 straps across the
 SRAMs' M4 supply stripes. Signals use M1 to M7. The static drop limit is 2.5% of each rail with each SRAM at 3 mW.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit "Copy the registers that drove more than 24 loads". A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.

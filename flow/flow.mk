@@ -121,6 +121,12 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ openroad -exit -no_splash \
 	  flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
+# The README's picture: the cells, SRAMs and pins with the M3 and M4 wiring, at a small size.
+doc/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  PICTURE_LAYERS="M3 M4" openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture_doc.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/picture_doc.log; exit 1; }
+
 # ROUTED LAYOUT CHECKS
 
 # Fanout, threshold-voltage mix and utilization from the DEF; clock skew and insertion delay at each corner, and the

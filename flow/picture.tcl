@@ -10,9 +10,11 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
+# Layers named in PICTURE_LAYERS are drawn; the others are hidden.
+set shown [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : {}}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend options -display_option [list "Layers/$layer" false]
+  lappend options -display_option [list "Layers/$layer" [expr {$layer in $shown}]]
 }
 lappend options -display_option {Instances/Physical/* false}
 save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] {*}$options $::env(PICTURE_PNG)

@@ -42,6 +42,22 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,193 um2, 57.4%
+   * - `004-rtl-register-copies <004-rtl-register-copies.rst>`_
+     - GDS
+     - +38.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 3,263 um2, 57.2%
+   * - `005-clock-skew-bound <005-clock-skew-bound.rst>`_
+     - GDS, sign-off
+     - +34.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 3,278 um2, 57.3%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them.
