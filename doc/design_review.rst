@@ -28,7 +28,7 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - medium
      - One sorter stage shaped like the merge. The k select and threshold compare fold into the last merge cycle
        through the merge's ranks. Latency falls from 17 to 15.
-     - Per-stage slack report at placement and on the routed design (``runs/``).
+     - Per-stage slack report at placement and on the routed design: 81.7 ps of spread in run 005.
    * - R3
      - A synchronous reset of the register port cannot reach ``SEGMENT`` flops behind a closed clock gate, so they
        keep old values or stay unknown from power-up.
@@ -49,13 +49,14 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
        in the east.
      - low
      - Only the segment travels east. The lookup sits beside the register port.
-     - Placed timing of the lookup path (``runs/``).
+     - Placed timing of the lookup path: +106.8 ps at SS from the west segment register to the lookup
+       register, +130.0 ps routed (run 005).
    * - R6
      - The ``cells`` key of 100,000 would let a netlist of 140,000 cells pass the size check.
      - medium
      - None to the key, since synthesis settings move the count by half. Our own size table holds the count near
        50,000 through the lane count.
-     - Cell count by unit at the first synthesis (``runs/``).
+     - Cell count by unit, in the specification's size table: 18,086 at 8 lanes.
    * - C1
      - A core reset alone while a window read waits in the core: the core drops the request, the register port
        keeps waiting and ``rvalid`` never rises. With a long reset, a new access can be taken while the core is
@@ -77,4 +78,4 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - medium
      - The interface asks for ``aclk`` within 20 ps of ``clk``, and the constraints add 20 ps to the setup and
        hold uncertainty of every path between the two clocks.
-     - Sign-off timing of the crossings in the ``func`` mode.
+     - Sign-off timing of the crossings in both modes, with the 20 ps in the constraints (run 005).

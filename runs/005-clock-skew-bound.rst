@@ -30,6 +30,13 @@ bound to 15 ps and reran from the clock tree.
 The tighter tree cost 7 ps of insertion and 4 ps of setup slack. This layout is the one that the whole sign-off
 judged.
 
+Lookup path
+-----------
+
+The k and threshold lookup beside the register port takes the segment from the input stage at the west edge. Its
+worst setup slack at SS is +106.8 ps on the placed database and +130.0 ps on the routed one with its extracted
+parasitics, from ``u_input.segment_lookup`` and ``u_input.segment`` to ``u_threshold.lookup_threshold``.
+
 Sign-off
 --------
 
