@@ -206,9 +206,9 @@ Each domain has its own reset, and either one may be applied alone.
 * ``pix_ready`` is low after edges l to m+2, and can be high after edge m+3, so the first pixel after the reset
   can be accepted at edge m+4. The spacing rule still counts a pixel accepted before the reset.
 * At power-up ``rst_n`` must be held low for at least 8 cycles, which clears the spacing history.
-* ``score_valid`` is low after edges l to m+3. Every pixel that would have been scored at edge l or later, which is
-  every pixel accepted at edge l-15 or later, is dropped and never scored. A pixel accepted at edge l itself (while
-  ``pix_ready`` was still high) is dropped too.
+* ``score_valid`` is low after edges l+1 to m+3. A pixel scored at edge l itself is delivered. Every pixel that
+  would have been scored at edge l+1 or later, which is every pixel accepted at edge l-14 or later, is dropped and
+  never scored. A pixel accepted at edge l itself (while ``pix_ready`` was still high) is dropped too.
 * The core's logic is cleared at edges l+3 to m+3: ``score_dist``, ``score_flag`` and ``score_seg`` become zero
   at edge l+3, and ``STATUS.SCORES`` restarts from zero.
 * The register port stays out of reset and keeps every register. It raises no ready signal at an ``aclk`` edge

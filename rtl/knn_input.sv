@@ -6,7 +6,6 @@ module knn_input #(
   input  logic [4:0]       core_reset,          // 0 control, 1 SRAM access, 2 group flags, 3-4 status
   input  logic             core_released,       // rst_n and its last two samples are high
   input  logic             core_in_reset,
-  input  logic             rst_n,
   input  logic             axi_in_reset,
   input  logic             scan_en,
 
@@ -247,7 +246,7 @@ module knn_input #(
 
   // Same condition as the score register's valid bit, so SCORES counts at the edge that
   // raises score_valid.
-  assign score_given = last_group & rst_n & ~core_in_reset;
+  assign score_given = last_group & ~core_in_reset;
   assign score_count_next = score_count + 16'(score_given);
 
   always_ff @(posedge clk) begin

@@ -3,7 +3,6 @@ module knn_threshold (
   input  logic              clk,
   input  logic [2:0]        core_reset,        // 0 and 1 for the halves of the distance, 2 for the rest
   input  logic              scan_en,
-  input  logic              rst_n,
   input  logic              core_in_reset,
   input  logic              lookup_load,
   input  logic [1:0][4:0]   lookup_segment,    // one copy per 16 segments
@@ -101,15 +100,15 @@ module knn_threshold (
 
   // SCORE REGISTER
 
-  // rst_n is taken straight from its pin, so a pixel whose score falls on or after the
-  // first edge that samples the reset is dropped. A dropped score must not reach the data
-  // outputs either, which hold until the next valid score, so the load waits for the same
-  // condition as score_valid. The gate also opens on reset, because the synchronous reset
-  // needs a clock edge.
+  // A pixel whose score falls after the first edge that samples the reset is dropped. The
+  // indicator is a flop, so the pin's long path to the east edge is cut. A dropped score must
+  // not reach the data outputs either, which hold until the next valid score, so the load
+  // waits for the same condition as score_valid. The gate also opens on reset, because the
+  // synchronous reset needs a clock edge.
   logic score_accept;
   logic gclk_score;
 
-  assign score_accept = rst_n & ~core_in_reset;
+  assign score_accept = ~core_in_reset;
 
   knn_clock_gate u_gate_score (.clk(clk), .enable(last_group | core_reset[2]), .test_enable(scan_en), .gated_clk(gclk_score));
 

@@ -761,7 +761,8 @@ module knn_scorer_tb;
     bit logic_clear = !rst_at(n - 3);
     bit clear_known = (n - 3 >= 1);
 
-    if (!rst_now) begin
+    // scores due after the first edge that samples the reset are dropped
+    if (!rst_at(n - 1)) begin
       pixels_dropped += score_queue.size();
       score_queue.delete();
       accept_edges.delete();
@@ -1916,7 +1917,7 @@ module knn_scorer_tb;
       wait_accept(accepted);
     axi_read(STATUS_ADDRESS);
 
-    // 2: one cycle of reset, fifteen edges after an acceptance, so that pixel is dropped
+    // 2: one cycle of reset, fifteen edges after an acceptance: the score falls on the first sampled edge and leaves
     push_stream(20, segment_a, segment_b);
     wait_accept(accepted);
     wait_until(accepted + 14);
