@@ -14,6 +14,11 @@ read_constraints
 set report_stage 7_eco_before
 source [file join [file dirname [info script]] reports.tcl]
 
+# CLOCK TREE
+
+# Routing widens the tree's skew by some 10 to 20 ps, so the routed tree is evened out again before the repair.
+tool_step routed_clock_tree
+
 # REPAIR
 
 # Each net is known by its pins, their cells' masters and places. A net whose pins change in the repair loses its

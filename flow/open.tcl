@@ -8,6 +8,10 @@ proc tool_args {command} {
   if {[info exists ::tool_args($command)]} { return $::tool_args($command) }
   return {}
 }
+# Steps that only that tool has come from the same file, by name, where it defines them.
+proc tool_step {name} {
+  if {[info procs ::tool_step_$name] ne ""} { ::tool_step_$name }
+}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

@@ -58,6 +58,14 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,278 um2, 57.3%
+   * - `006-score-reset-flop <006-score-reset-flop.rst>`_
+     - GDS, sign-off
+     - +34.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,307 um2, 57.5%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them.

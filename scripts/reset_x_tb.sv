@@ -111,7 +111,7 @@ module reset_x_tb;
   always @(negedge clk) begin
     if (edges >= 1) begin
       check_output("pix_ready",     core_first,     32'(pix_ready),     1);
-      check_output("score_valid",   core_first,     32'(score_valid),   1);
+      check_output("score_valid",   core_first + 1, 32'(score_valid),   1);  // low after l+1 on
       check_output("score_flag",    core_first + 3, 32'(score_flag),    1);
       check_output("score_dist",    core_first + 3, 32'(score_dist),    19);
       check_output("score_seg",     core_first + 3, 32'(score_seg),     5);
