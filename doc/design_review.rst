@@ -28,7 +28,7 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - medium
      - One sorter stage shaped like the merge. The k select and threshold compare fold into the last merge cycle
        through the merge's ranks. Latency falls from 17 to 15.
-     - Per-stage slack report at placement and on the routed design: 81.7 ps of spread in run 005.
+     - Per-stage slack report at placement and on the routed design: 104.8 ps of spread in run 007.
    * - R3
      - A synchronous reset of the register port cannot reach ``SEGMENT`` flops behind a closed clock gate, so they
        keep old values or stay unknown from power-up.
@@ -56,7 +56,7 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - medium
      - None to the key, since synthesis settings move the count by half. Our own size table holds the count near
        50,000 through the lane count.
-     - Cell count by unit, in the specification's size table: 18,086 at 8 lanes.
+     - Cell count by unit, in the specification's size table: 18,043 at 8 lanes.
    * - C1
      - A core reset alone while a window read waits in the core: the core drops the request, the register port
        keeps waiting and ``rvalid`` never rises. With a long reset, a new access can be taken while the core is

@@ -190,8 +190,8 @@ on M5 to M7. The SRAMs block only M1 to M4.
 Size
 ----
 
-Synthesis at the SS corner gives these counts, with the register copies of run 004 in ``runs/`` (the 4-lane count
-is from the first synthesis, before the copies). The lane count stays at 8, the legal value nearest the planned
+Synthesis at the SS corner gives these counts for the layout of run 007 in ``runs/`` (the 4-lane count is from
+the first synthesis, before the register copies of run 004). The lane count stays at 8, the legal value nearest the planned
 50,000 cells. The plan's estimate of about 4,500 cells a lane was high, because each square
 maps to far fewer cells than a general multiplier.
 
@@ -202,25 +202,25 @@ maps to far fewer cells than a general multiplier.
      - Cells, 8 lanes
      - Cells, 4 lanes
    * - Input stage
-     - 809
+     - 806
      - 803
    * - Lanes
-     - 11,035
+     - 10,999
      - 5,665
    * - Sorter
-     - 1,851
+     - 1,855
      - 629
    * - Merge, threshold and output
-     - 1,648
+     - 1,644
      - 1,579
    * - Register port
-     - 2,693
+     - 2,689
      - 2,524
    * - Resets and SRAM wrappers
      - 50
      - 39
    * - Total
-     - 18,086
+     - 18,043
      - 11,239
 
 The merge's compare, rank and select logic is optimized together with the threshold stage, so their counts are
@@ -236,4 +236,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit "Copy the registers that drove more than 24 loads". A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+reason from a report, a review or a failing test, named in its commit. One has followed: the score's reset moved
+from the ``rst_n`` pin to the core's indicator flop, for the placement timing of run 006.

@@ -10,13 +10,14 @@ and an AXI4-Lite register port. A pixel is accepted every 8 cycles and scored ex
 ![Routed layout: the pixel pins west, the score pins east, the register port under the AXI pins in the north-east
 corner, and the SRAMs in two rows of four with each lane west of its SRAM](doc/layout.png)
 
-The picture is made by `make doc/layout.png` from the routed layout (run 005).
+The picture is made by `make doc/layout.png` from the routed layout (run 007).
 
 ## Status
 
 The whole sign-off passes: `signoff run signoff/knn_scorer.toml` gave **SIGNOFF PASS** (28 checks passed, 5 not
-applicable) on the layout of run 005, built from commit 17a1527, and the project's own checks (`make
-own-checks`) pass on the same layout. The RTL is frozen at commit 0ff476b. Nothing stands in `signoff/pending`.
+applicable) on the layout of run 007, built from commit 06c60fd, and the project's own checks (`make
+own-checks`, with their damaged-input tests) pass on the same layout. The RTL was frozen at commit 0ff476b and
+changed once since, for the reason that commit 5b4d123 gives (run 006). Nothing stands in `signoff/pending`.
 
 Open, or not measured:
 
@@ -26,38 +27,40 @@ Open, or not measured:
   was not modelled.
 - One mutant survives in some draws: the reset value of the sorter's X-stage valid flag. It changes no output,
   because the next group to reach the merge is always a pixel's first group, which ignores the list.
-- The cell count is 18,086, against the plan's 50,000: the plan overestimated the lanes. Eight lanes is the
+- The cell count is 18,035, against the plan's 50,000: the plan overestimated the lanes. Eight lanes is the
   largest legal count, so nothing was added.
 - The hand-off timing models hold functional mode only (`scan_en` at 0), and include the 5% derates of the
   constraints.
 
 ## Targets
 
-Figures come from the sign-off run on run 005 (commit 17a1527) unless another source is named. Run records are in
+Figures come from the sign-off run on run 007 (commit 06c60fd) unless another source is named. Run records are in
 [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 941 ps | setup +36.5 ps at SS, func | sign-off, run 005 |
-| Hold | met at SS and FF | +10.2 ps (FF), +32.2 ps (SS), both modes | sign-off, run 005 |
-| Shift mode | 10 ns, hold met | setup +4.37 ns, hold +10.2 ps | sign-off, run 005 |
+| Clock | 941 ps | setup +34.9 ps at SS, func | sign-off, run 007 |
+| Hold | met at SS and FF | +10.4 ps (FF), +23.8 ps (SS), both modes | sign-off, run 007 |
+| Shift mode | 10 ns, hold met | setup +4.40 ns, hold +10.4 ps | sign-off, run 007 |
+| Placed timing | within 5% of the period before repair | +36.2 ps at SS | flow, run 007 placement |
 | Latency | at most 22, the same for every pixel | 15 on every pixel | bench, `test=workload` and all runs |
 | Throughput | 8 cycles a pixel at 8 lanes | 8 | bench, `test=workload` |
 | Lanes | 4 to 8 | 8 | bench, ID register |
-| Outline | about 2:1 at 53% | 181.6 x 92.9 um die, 53% at the floorplan, 57.3% final | flow, run 005 |
+| Outline | about 2:1 at 53% | 181.5 x 92.9 um die, 53% at the floorplan, 57.3% final | flow, run 007 |
 | Signal layers | M1 to M7, M8/M9 for power | M2 to M7 used | sign-off routing |
 | Static IR drop | 2.5% per rail | 0.64% (4.5 mV) | sign-off ir |
-| Power | none | 62.1 mW, of which SRAMs 49.0 mW | sign-off power, `test=workload` |
-| SLVT share | at most 32% of cells | 4.3% | `make check-layout`, run 005 |
-| Stage balance | within 140 ps | 81.7 ps spread (L1, L2, L3, S, M, score) | `make check-layout-timing`, run 005 |
-| Data-flop fanout | at most 24 loads | 21 | `make check-layout`, run 005 |
-| Clock skew, clk / aclk | 30 ps (own) | 20.5 / 8.6 ps at SS | `make check-layout-timing`, run 005 |
-| Scan | full scan, 8 chains, no clock mixing | 3,952 flops, 7 chains on clk, 1 on aclk, shift simulation passes | `make check-scan`, run 005 |
-| Reset | no control output unknown after reset | none unknown, RTL and routed netlist | `make check-reset-x`, run 005 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off, run 005 |
+| Power | none | 61.8 mW, of which SRAMs 49.1 mW | sign-off power, `test=workload` |
+| SLVT share | at most 32% of cells | 4.5% | `make check-layout`, run 007 |
+| Stage balance | within 140 ps | 104.8 ps spread (L1, L2, L3, S, M, score) | `make check-layout-timing`, run 007 |
+| Data-flop fanout | at most 24 loads | 23 | `make check-layout`, run 007 |
+| Clock skew, clk / aclk | 30 ps (own) | 27.5 / 9.7 ps at SS | `make check-layout-timing`, run 007 |
+| Port registers | within 30 ps of the mean arrival | 11.7 ps | sign-off clocks |
+| Scan | full scan, 8 chains, no clock mixing | 3,952 flops, 7 chains on clk, 1 on aclk, shift simulation passes | `make check-scan`, run 007 |
+| Reset | no control output unknown after reset | none unknown, RTL and routed netlist | `make check-reset-x`, run 007 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off, run 007 |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
-| Cells | about 50,000 planned | 18,086 synthesized | synthesis, run 004 |
+| Cells | about 50,000 planned | 18,035 synthesized | sign-off size |
 
 ## Building
 
@@ -67,7 +70,7 @@ Verilator and Python 3. The ASAP7 platform is read where it is installed (`$FLOW
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the floorplan checks |
+| `make ci` | The test command (about 6 minutes): model checks, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the floorplan checks |
 | `make finish` | Synthesis and the layout to GDS, each stage redone only when its inputs' content changed |
 | `make signoff` | The layout as far as needed, the whole sign-off, then the own checks |
 | `make views` | The hand-off views in `build/views/`: LEF, SS/TT/FF Liberty, netlist, SPEF, SDC, GDS |
