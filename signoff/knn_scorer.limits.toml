@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # twice the planned 50,000, since synthesis settings move the count by half
+cells = 36000                  # twice the 18,000 of the eight-lane synthesis, since settings move the count by half
 related_clocks = [["clk", "aclk"]]   # aclk is clk divided by two, edge-aligned at the pins
 
 [limits]
@@ -99,3 +99,8 @@ max = 0.0
 figure = "latency_spread_cycles"        # the same latency in every run
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0.0
+
+[[goal]]
+figure = "die_area_um2"        # (2,710 um2 of cells + 8 x 702 um2 of SRAM) / 0.53, at 2:1, with the core margin
+min = 16300.0
+max = 17400.0
