@@ -54,9 +54,10 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
    * - R6
      - The ``cells`` key of 100,000 would let a netlist of 140,000 cells pass the size check.
      - medium
-     - None to the key, since synthesis settings move the count by half. Our own size table holds the count near
-       50,000 through the lane count.
-     - Cell count by unit, in the specification's size table: 18,043 at 8 lanes.
+     - The key became 36,000 at RTL freeze, twice the 18,000 cells of the eight-lane synthesis, since synthesis
+       settings move the count by half. Eight lanes is the largest legal count, so the lane count cannot raise it.
+     - The sign-off size check against 36,000 cells, and the cell count by unit in the specification's size
+       table (18,043 at 8 lanes).
    * - C1
      - A core reset alone while a window read waits in the core: the core drops the request, the register port
        keeps waiting and ``rvalid`` never rises. With a long reset, a new access can be taken while the core is

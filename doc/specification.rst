@@ -4,7 +4,7 @@ Honeyberry-KNN scorer: specification
 ``knn_scorer`` is the nearest-neighbour outlier scorer of the inspector's image processor, one per sensor tap. It
 takes a pixel of eight signed 8-bit channels and a 5-bit segment code, forms the exact squared Euclidean distance to
 each of the 64 reference vectors of that segment, and reports the k-th smallest distance with a defect flag. We
-build it as one flat ASAP7 hard macro at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with about 50,000
+build it as one flat ASAP7 hard macro at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with about 18,000
 cells and eight 256x64 SRAMs. What is seen at the ports and registers is given in :doc:`interface`, and this
 document gives how the block does it.
 
@@ -191,9 +191,9 @@ Size
 ----
 
 Synthesis at the SS corner gives these counts for the layout of run 007 in ``runs/`` (the 4-lane count is from
-the first synthesis, before the register copies of run 004). The lane count stays at 8, the legal value nearest the planned
-50,000 cells. The plan's estimate of about 4,500 cells a lane was high, because each square
-maps to far fewer cells than a general multiplier.
+the first synthesis, before the register copies of run 004). The lane count stays at 8, the largest legal value. The plan
+expected about 50,000 cells from some 4,500 cells a lane, which was high, because each square maps to far fewer
+cells than a general multiplier. The size limit is 36,000 cells, twice the count at 8 lanes.
 
 .. list-table::
    :header-rows: 1

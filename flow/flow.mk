@@ -121,11 +121,11 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ openroad -exit -no_splash \
 	  flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
-# The README's picture: the cells, SRAMs and pins with the M3 and M4 wiring, at a small size.
-doc/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
-	  PICTURE_LAYERS="M3 M4" openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture_doc.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/picture_doc.log; exit 1; }
+# The README's picture: the routed layout's cells coloured by unit, the SRAMs and the pins, without wiring.
+doc/layout.png: $(PNR_DIR)/final.odb flow/picture.py
+	$(KLAYOUT) -zz -rd stream=$(PNR_DIR)/final.stream -rd def_file=$(PNR_DIR)/final.def -rd png=$@ -rd pixels=800 \
+	  -r flow/picture.py > $(PNR_DIR)/picture_doc.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_doc.log; exit 1; }
+	@grep "^Picture" $(PNR_DIR)/picture_doc.log
 
 # ROUTED LAYOUT CHECKS
 

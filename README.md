@@ -7,10 +7,15 @@ smallest (k from 1 to 4 per segment) with a defect flag when it exceeds the segm
 hard macro at 1.0625 GHz (SS, 0.63 V, 100 C): eight distance lanes, eight 256x64 SRAMs, a sorter, a running merge
 and an AXI4-Lite register port. A pixel is accepted every 8 cycles and scored exactly 15 cycles later.
 
-![Routed layout: the pixel pins west, the score pins east, the register port under the AXI pins in the north-east
-corner, and the SRAMs in two rows of four with each lane west of its SRAM](doc/layout.png)
+![Placed cells of the routed layout coloured by unit, SRAMs outlined, pins as ticks](doc/layout.png)
 
-The picture is made by `make doc/layout.png` from the routed layout (run 007).
+The cells of the routed layout are coloured by unit, with the eight SRAMs outlined and every signal pin drawn as a
+tick. The pixel pins are on the west edge beside the input stage, and the SRAMs stand in two rows of four (0 to 3
+in the south, 4 to 7 in the north), each lane in a column just west of its own SRAM. The east column holds the
+sorter in the south, the merge and threshold above it beside the score pins, and the register port in the
+north-east corner under the AXI4-Lite pins. Grey cells belong to no unit by name (clock tree, repair and hold
+buffers, port buffers, and 718 top-level cells that synthesis took out of the merge and threshold). The picture
+is made by `make doc/layout.png` from the routed layout.
 
 ## Status
 
