@@ -14,8 +14,8 @@ tick. The pixel pins are on the west edge beside the input stage, and the SRAMs 
 in the south, 4 to 7 in the north), each lane in a column just west of its own SRAM. The east column holds the
 sorter in the south, the merge and threshold above it beside the score pins, and the register port in the
 north-east corner under the AXI4-Lite pins. Grey cells belong to no unit by name (clock tree, repair and hold
-buffers, port buffers, and 718 top-level cells that synthesis took out of the merge and threshold). The picture
-is made by `make doc/layout.png` from the routed layout.
+buffers, port buffers, and 718 top-level cells that synthesis left outside the units, mostly inverters at flop
+outputs). The picture is made by `make doc/layout.png` from the routed layout.
 
 ## Status
 
