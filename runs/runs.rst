@@ -74,8 +74,16 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,283 um2, 57.3%
+   * - `008-clean-rebuild <008-clean-rebuild.rst>`_
+     - GDS, sign-off, own checks
+     - +30.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,283 um2, 57.3%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them. The
-whole sign-off passed on runs 005, 006 and 007; run 007 is the current layout, and runs/signoff.csv holds its
-figures.
+whole sign-off passed on runs 005 to 008. Run 008 rebuilt run 007 from an empty build folder and repeated it
+exactly, and runs/signoff.csv holds their figures.
