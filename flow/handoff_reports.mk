@@ -1,0 +1,55 @@
+# HAND-OFF REPORTS
+
+# The per-stage slack, flop fanout and release margin reports beside the hand-off views. OpenSTA times the final
+# netlist with its extracted parasitics in one session for each corner and mode (SS func, FF func, FF shift), each
+# on one thread, and the reports are written from those figures and from the routed DEF.
+VIEWS_DIR      ?= build/views
+REPORTS_RUN    := $(VIEWS_DIR)/run_reports
+REPORT_FILES   := $(addprefix $(VIEWS_DIR)/knn_scorer_,stage_slack.rpt fanout.rpt margins.rpt)
+REPORT_WRITER  := scripts/handoff_reports.py
+REPORT_PYTHON  := $(REPORT_WRITER) scripts/check_layout.py scripts/check_floorplan.py
+REPORT_TIMING  := $(PNR_DIR)/final.v $(PNR_DIR)/final.spef scripts/handoff_timing.tcl flow/settings.tcl \
+                  flow/stage_slack.tcl
+REPORT_SOURCES  = --netlist $(PNR_DIR)/final.v --spef $(PNR_DIR)/final.spef
+
+.PHONY: views-reports check-reports-damaged
+
+views-reports: $(REPORT_FILES)
+	$(PYTHON) $(REPORT_WRITER) check --views $(VIEWS_DIR)
+
+# TIMING SESSIONS
+
+$(REPORTS_RUN)/SS_func.tsv $(REPORTS_RUN)/FF_func.tsv: SESSION_SDC = $(FUNC_SDC)
+$(REPORTS_RUN)/FF_shift.tsv: SESSION_SDC = $(SHIFT_SDC)
+
+$(REPORTS_RUN)/%.tsv: $(REPORT_TIMING) $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	@rm -f $@
+	LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_SPEF=$(PNR_DIR)/final.spef SDC_FILE=$(SESSION_SDC) \
+	  CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) REPORT_DIR=$(@D) \
+	  sta -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(@D)/$*.log 2>&1 \
+	  || { grep -v "^Warning" $(@D)/$*.log | tail -n 20; exit 1; }
+	@test -s $@
+
+# REPORTS
+
+$(VIEWS_DIR)/knn_scorer_stage_slack.rpt: $(REPORTS_RUN)/SS_func.tsv $(REPORTS_RUN)/FF_func.tsv $(REPORT_PYTHON)
+	$(PYTHON) $(REPORT_WRITER) stage --slow $(REPORTS_RUN)/SS_func.tsv --fast $(REPORTS_RUN)/FF_func.tsv \
+	  $(REPORT_SOURCES) --sdc $(FUNC_SDC) --out $@
+
+$(VIEWS_DIR)/knn_scorer_margins.rpt: $(REPORTS_RUN)/SS_func.tsv $(REPORTS_RUN)/FF_func.tsv $(REPORTS_RUN)/FF_shift.tsv \
+  $(REPORT_PYTHON)
+	$(PYTHON) $(REPORT_WRITER) margins $(addprefix --session ,$(filter %.tsv,$^)) $(REPORT_SOURCES) \
+	  --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --out $@
+
+$(VIEWS_DIR)/knn_scorer_fanout.rpt: $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.csv flow/settings.tcl $(REPORT_PYTHON)
+	@mkdir -p $(@D)
+	$(PYTHON) $(REPORT_WRITER) fanout --routed $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.csv --out $@
+
+# DAMAGED INPUTS
+
+# The report checks must fail on a flop driving 30 loads, on a register copy off the scan chains, on constraints
+# that slow one lane past the stage balance limit, on a report without a section and on a cut path report.
+check-reports-damaged: $(REPORT_FILES)
+	$(PYTHON) tests/check_reports_damaged.py --views $(VIEWS_DIR) --run $(REPORTS_RUN) --routed $(PNR_DIR)/final.def \
+	  --chains $(PNR_DIR)/scan_chains.csv $(REPORT_SOURCES) --sdc $(FUNC_SDC)
