@@ -179,45 +179,58 @@ check-place-damaged: $(PNR_DIR)/4_place.odb
 
 # HAND-OFF VIEWS
 
-# Each corner's timing model is written from the final database in a session of its own, and the abstract and the
-# integrator's constraints in one more. The netlist, parasitics and GDS are copies of the layout's own.
-VIEWS_DIR    := build/views
-VIEWS_RUN    := $(VIEWS_DIR)/run
-VIEW_CORNERS := SS TT FF
-VIEW_SDC     := $(VIEWS_RUN)/knn_scorer_model.sdc
-VIEW_INPUTS  := $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/views.tcl $(FLOW_COMMON)
-VIEW_ENV      = $(LAYOUT_ENV) DB_IN=$(PNR_DIR)/final.odb SPEF_FILE=$(PNR_DIR)/final.spef FUNC_SDC_FILE=$(FUNC_SDC) \
-                VIEWS_DIR=$(VIEWS_DIR)
-VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/knn_scorer_$(corner).lib) \
-                $(addprefix $(VIEWS_DIR)/knn_scorer,.lef .sdc .v .spef .gds)
+# Each timing model, one a mode and corner, is written from the final database in a session of its own, and each
+# mode's integrator constraints in one more, the functional one with the abstract. The netlist, parasitics and GDS
+# are copies of the layout's own.
+VIEWS_DIR      := build/views
+VIEWS_RUN      := $(VIEWS_DIR)/run
+VIEW_CORNERS   := SS TT FF
+VIEW_FUNC_SDC  := $(VIEWS_RUN)/knn_scorer_func_model.sdc
+VIEW_SHIFT_SDC := $(VIEWS_RUN)/knn_scorer_shift_model.sdc
+VIEW_INPUTS    := $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/views.tcl $(FLOW_COMMON)
+VIEW_ENV        = $(LAYOUT_ENV) DB_IN=$(PNR_DIR)/final.odb SPEF_FILE=$(PNR_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR)
+FUNC_MODELS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/knn_scorer_$(corner).lib)
+SHIFT_MODELS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/knn_scorer_shift_$(corner).lib)
+VIEW_FILES     := $(FUNC_MODELS) $(SHIFT_MODELS) \
+                  $(addprefix $(VIEWS_DIR)/knn_scorer,.lef .sdc _shift.sdc .v .spef .gds)
 
 .PHONY: views check-views-damaged
 
-views: $(VIEW_FILES)
+# The per-stage slack, flop fanout and margin reports join the views (flow/handoff_reports.mk).
+views: $(VIEW_FILES) views-reports
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --routed $(PNR_DIR)/final.def
 
-# $(1) is the view (a corner, or abstract) and $(2) the constraints that it reads.
+# $(1) is the mode, $(2) the view (a corner, or abstract) and $(3) the constraints that it reads first. The shift
+# abstract run also reads the committed shift constraints.
 define run_view
 	@mkdir -p $(VIEWS_RUN)
 	@start=$$(date +%s); \
-	$(VIEW_ENV) VIEW=$(1) SDC_FILE=$(2) $(PNR_RUN) flow/views.tcl > $(VIEWS_RUN)/$(1).log 2>&1 \
-	  || { tail -n 30 $(VIEWS_RUN)/$(1).log; exit 1; }; \
-	echo "views $(1): $$(( $$(date +%s) - start )) s"
-	@grep -h "^Views" $(VIEWS_RUN)/$(1).log
+	$(VIEW_ENV) MODE=$(1) VIEW=$(2) SDC_FILE=$(3) $(PNR_RUN) flow/views.tcl \
+	  > $(VIEWS_RUN)/$(1)_$(2).log 2>&1 || { tail -n 30 $(VIEWS_RUN)/$(1)_$(2).log; exit 1; }; \
+	echo "views $(1) $(2): $$(( $$(date +%s) - start )) s"
+	@grep -h "^Views" $(VIEWS_RUN)/$(1)_$(2).log
 endef
 
-# A driving cell on the clock port would be counted into every arc of the models, so their constraints are a copy
+# A driving cell on the clock port would be counted into every arc of the models, so their constraints are copies
 # without the port drivers.
-$(VIEW_SDC): $(FUNC_SDC)
+$(VIEW_FUNC_SDC): $(FUNC_SDC)
+$(VIEW_SHIFT_SDC): $(SHIFT_SDC)
+$(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC):
 	@mkdir -p $(VIEWS_RUN)
 	grep -v "^set_driving_cell" $< > $@
 	@if grep -n "set_driving_cell" $@; then rm -f $@; exit 1; fi
 
-$(VIEWS_DIR)/knn_scorer_%.lib: $(VIEW_SDC) $(VIEW_INPUTS)
-	$(call run_view,$*,$(VIEW_SDC))
+$(FUNC_MODELS): $(VIEWS_DIR)/knn_scorer_%.lib: $(VIEW_FUNC_SDC) $(VIEW_INPUTS)
+	$(call run_view,func,$*,$(VIEW_FUNC_SDC))
+
+$(SHIFT_MODELS): $(VIEWS_DIR)/knn_scorer_shift_%.lib: $(VIEW_SHIFT_SDC) $(VIEW_INPUTS)
+	$(call run_view,shift,$*,$(VIEW_SHIFT_SDC))
 
 $(VIEWS_DIR)/knn_scorer.lef $(VIEWS_DIR)/knn_scorer.sdc &: $(FUNC_SDC) $(VIEW_INPUTS)
-	$(call run_view,abstract,$(FUNC_SDC))
+	$(call run_view,func,abstract,$(FUNC_SDC))
+
+$(VIEWS_DIR)/knn_scorer_shift.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_INPUTS)
+	$(call run_view,shift,abstract,$(FUNC_SDC))
 
 $(VIEWS_DIR)/knn_scorer.v: $(PNR_DIR)/final.v
 	@mkdir -p $(@D)

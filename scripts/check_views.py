@@ -12,8 +12,17 @@ SLOW_TO_FAST = ("SS", "TT", "FF")
 REFERENCE_SLEW_PS = 20.0
 REFERENCE_LOAD_FF = 5.0                    # the output load of the constraints
 POWER_PINS = {"VDD": "POWER", "VSS": "GROUND"}
-FILES = ("knn_scorer.lef", "knn_scorer.v", "knn_scorer.spef", "knn_scorer.gds", "knn_scorer.sdc",
-         "knn_scorer_SS.lib", "knn_scorer_TT.lib", "knn_scorer_FF.lib")
+READBACK_LIMIT_PS = 0.05
+
+# Files and check names of each mode. The functional ones keep their names without the mode.
+MODES = {
+    "func": {"library": "knn_scorer_{corner}", "sdc": "knn_scorer.sdc", "checks": "", "scan_enable": "0"},
+    "shift": {"library": "knn_scorer_shift_{corner}", "sdc": "knn_scorer_shift.sdc", "checks": ".shift",
+              "scan_enable": "1"},
+}
+FILES = ("knn_scorer.lef", "knn_scorer.v", "knn_scorer.spef", "knn_scorer.gds") + tuple(
+    name for mode in MODES.values()
+    for name in [mode["sdc"]] + [mode["library"].format(corner=corner) + ".lib" for corner in CORNERS])
 
 
 class CheckError(Exception):
@@ -67,6 +76,28 @@ def read_ports(path):
     if declared != set(names):
         raise CheckError(f"{path}: port list and declarations differ: {sorted(declared ^ set(names))[:4]}")
     return ports
+
+
+def read_def_pins(path):
+    """Signal pins of the DEF and their directions."""
+    pins = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("PINS "):
+                inside = True
+                continue
+            if line.startswith("END PINS"):
+                return pins
+            if not inside or not line.startswith("    - "):
+                continue
+            match = re.match(r"    - (\S+) \+ NET \S+ (?:\+ SPECIAL )?\+ DIRECTION (\w+) \+ USE (\w+)", line)
+            if not match:
+                raise CheckError(f"{path}: unparsed pin line '{line.strip()[:60]}'")
+            name, direction, use = match.groups()
+            if use not in ("POWER", "GROUND"):
+                pins[name] = direction.lower()
+    raise CheckError(f"{path}: no PINS section")
 
 
 def read_die(path):
@@ -290,8 +321,10 @@ def clock_to_output(model):
 
 # CHECKS
 
-def check_corner(report, corner, model):
+def check_corner(report, mode, corner, model):
     voltage, temperature = CORNERS[corner]
+    expected = MODES[mode]["library"].format(corner=corner)
+    label = f"lib{MODES[mode]['checks']}.{corner}"
     library = model["library"]
     name = library.args[0] if library.args else ""
     default = library.attributes.get("default_operating_conditions")
@@ -307,13 +340,48 @@ def check_corner(report, corner, model):
             return abs(float(value) - target) < 1e-3
         except (TypeError, ValueError):
             return False
-    ok = (name == f"{CELL}_{corner}" and model["cell"] == CELL and default in model["conditions"]
+    ok = (name == expected and model["cell"] == CELL and default in model["conditions"]
           and near(figures["voltage"], voltage) and near(figures["nom_voltage"], voltage)
           and near(figures["temperature"], temperature) and near(figures["nom_temperature"], temperature))
-    report.check(f"lib.{corner}.corner", ok,
+    report.check(f"{label}.corner", ok,
                  f"library {name}, cell {model['cell']}, conditions {default} at {figures['voltage']} V and "
                  f"{figures['temperature']} C, nominal {figures['nom_voltage']} V and {figures['nom_temperature']} C "
-                 f"(expected {CELL}_{corner} at {voltage} V and {temperature:g} C)")
+                 f"(expected {expected} at {voltage} V and {temperature:g} C)")
+
+    # The arcs come out nearly the same in both modes, because the scan flops' checks at D and SI hold whatever
+    # scan_en is. The mode is therefore read from the comment that the views script writes.
+    comment = library.attributes.get("comment")
+    report.check(f"{label}.mode", comment == f"mode {mode}", f"comment '{comment}' (expected 'mode {mode}')")
+
+
+def check_constraints(report, views, mode):
+    label = f"sdc{MODES[mode]['checks']}"
+    with open(os.path.join(views, MODES[mode]["sdc"])) as handle:
+        constraints = handle.read()
+    leftovers = re.findall(r"^[^#\n]*(?:at_mean_arrival|mean_clock_arrival|/opt/signoff)[^\n]*", constraints, re.M)
+    references = len(re.findall(r"-reference_pin \[get_pins", constraints))
+    propagated = re.search(r"^set_propagated_clock", constraints, re.M) is not None
+    report.check(f"{label}.resolved", not leftovers and (propagated or not references),
+                 f"{references} reference pins named, {len(leftovers)} lines that need the helper "
+                 f"{[line[:60] for line in leftovers[:2]]}")
+
+    values = re.findall(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?scan_en\}?\]", constraints, re.M)
+    expected = MODES[mode]["scan_enable"]
+    report.check(f"{label}.mode", values == [expected], f"scan_en held at {values} (expected ['{expected}'])")
+
+    # The views script reads the copy back as a mode of its own and logs its slack beside the committed
+    # constraints' at each corner.
+    log = os.path.join(views, "run", f"{mode}_abstract.log")
+    with open(log) as handle:
+        lines = re.findall(rf"^Views: {mode} (\w+) setup and hold slack (\S+) and (\S+) ps, from the copy (\S+) and "
+                           rf"(\S+) ps$", handle.read(), re.M)
+    slacks = {corner: [float(value) for value in figures] for corner, *figures in lines}
+    apart = {corner: max(abs(setup - copy_setup), abs(hold - copy_hold))
+             for corner, (setup, hold, copy_setup, copy_hold) in slacks.items()}
+    report.check(f"{label}.readback", sorted(slacks) == sorted(CORNERS) and len(lines) == len(CORNERS)
+                 and all(gap <= READBACK_LIMIT_PS for gap in apart.values()),
+                 f"{len(lines)} corners read back {sorted(slacks)}, largest difference "
+                 f"{max(apart.values(), default=float('nan')):.2f} ps (limit {READBACK_LIMIT_PS} ps)")
 
 
 def main():
@@ -330,8 +398,10 @@ def main():
                      f"empty: {empty}")
         ports = read_ports(os.path.join(args.views, "knn_scorer.v"))
         width, height = read_die(args.routed)
+        routed_pins = read_def_pins(args.routed)
         lef = read_lef(os.path.join(args.views, "knn_scorer.lef"))
-        models = {corner: read_model(os.path.join(args.views, f"knn_scorer_{corner}.lib")) for corner in CORNERS}
+        models = {(mode, corner): read_model(os.path.join(args.views, f"{names['library'].format(corner=corner)}.lib"))
+                  for mode, names in MODES.items() for corner in CORNERS}
 
         # LEF
         report.check("lef.macro", lef["name"] == CELL and lef["class"] == "BLOCK",
@@ -343,51 +413,56 @@ def main():
         report.check("lef.pins", not any(found) and lef["power"] == POWER_PINS,
                      f"{len(lef['pins'])} signal pins against {len(ports)} ports, {describe(*found)}, "
                      f"supply pins {lef['power']}")
+        found = differences(ports, routed_pins)
+        report.check("def.pins", not any(found), f"{len(routed_pins)} signal pins in the routed layout against "
+                     f"{len(ports)} ports, {describe(*found)}")
 
         # LIBERTY
-        for corner, model in models.items():
-            check_corner(report, corner, model)
+        for (mode, corner), model in models.items():
+            check_corner(report, mode, corner, model)
             directions = {name: pin.attributes["direction"] for name, pin in model["pins"].items()}
-            found = differences(ports, directions)
-            report.check(f"lib.{corner}.pins", not any(found),
-                         f"{len(directions)} pins against {len(ports)} ports, {describe(*found)}")
+            references = {"netlist": ports, "abstract": lef["pins"], "routed layout": routed_pins}
+            found = {source: differences(pins, directions) for source, pins in references.items()}
+            unequal = [f"against the {source}: {describe(*items)}" for source, items in found.items() if any(items)]
+            report.check(f"lib{MODES[mode]['checks']}.{corner}.pins", not unequal,
+                         f"{len(directions)} pins against the {len(ports)} of the netlist, abstract and routed layout"
+                         + (", " + "; ".join(unequal) if unequal else ", all equal"))
 
         # A view timed with the wrong corner's libraries shows in the clock-to-output delays, which must fall from
         # SS to TT to FF at every output.
-        delays = {corner: clock_to_output(models[corner]) for corner in SLOW_TO_FAST}
-        outputs = sorted(set.intersection(*(set(delays[corner]) for corner in SLOW_TO_FAST)))
-        unordered = [name for name in outputs
-                     if not delays["SS"][name] > delays["TT"][name] > delays["FF"][name]]
-        uneven = sorted(set.union(*(set(delays[corner]) for corner in SLOW_TO_FAST)) - set(outputs))
-        report.check("lib.corner_order", outputs and not unordered and not uneven,
-                     f"{len(outputs)} outputs with clock arcs at every corner, {len(unordered)} not slower at SS "
-                     f"than TT than FF {unordered[:3]}, {len(uneven)} with arcs at some corners only {uneven[:3]}")
+        for mode, names in MODES.items():
+            delays = {corner: clock_to_output(models[mode, corner]) for corner in SLOW_TO_FAST}
+            outputs = sorted(set.intersection(*(set(delays[corner]) for corner in SLOW_TO_FAST)))
+            unordered = [name for name in outputs
+                         if not delays["SS"][name] > delays["TT"][name] > delays["FF"][name]]
+            uneven = sorted(set.union(*(set(delays[corner]) for corner in SLOW_TO_FAST)) - set(outputs))
+            report.check(f"lib{names['checks']}.corner_order", outputs and not unordered and not uneven,
+                         f"{len(outputs)} outputs with clock arcs at every corner, {len(unordered)} not slower at SS "
+                         f"than TT than FF {unordered[:3]}, {len(uneven)} with arcs at some corners only {uneven[:3]}")
 
         # INTEGRATOR CONSTRAINTS
-        with open(os.path.join(args.views, "knn_scorer.sdc")) as handle:
-            constraints = handle.read()
-        leftovers = re.findall(r"^[^#\n]*(?:at_mean_arrival|mean_clock_arrival|/opt/signoff)[^\n]*", constraints,
-                               re.M)
-        references = len(re.findall(r"-reference_pin \[get_pins", constraints))
-        report.check("sdc.resolved", not leftovers and references > 0
-                     and re.search(r"^set_propagated_clock", constraints, re.M) is not None,
-                     f"{references} reference pins named, {len(leftovers)} lines that need the helper "
-                     f"{[line[:60] for line in leftovers[:2]]}")
+        for mode in MODES:
+            check_constraints(report, args.views, mode)
 
         # FIGURES
         print(f"NOTE abstract: {lef_width} by {lef_height} um, {len(lef['pins'])} signal pins and "
               f"{len(lef['power'])} supply pins")
-        for corner in SLOW_TO_FAST:
-            model = models[corner]
+        for (mode, corner), model in models.items():
             figures = {
                 "clk to score_dist": bus_worst(model, "score_dist", "rising_edge", ("cell_rise", "cell_fall")),
                 "pix_data setup": bus_worst(model, "pix_data", "setup_rising", ("rise_constraint", "fall_constraint")),
                 "pix_data hold": bus_worst(model, "pix_data", "hold_rising", ("rise_constraint", "fall_constraint")),
+                "scan_in setup": bus_worst(model, "scan_in", "setup_rising", ("rise_constraint", "fall_constraint")),
+                "scan_in hold": bus_worst(model, "scan_in", "hold_rising", ("rise_constraint", "fall_constraint")),
+                "scan_en setup": worst(model, "scan_en", "setup_rising", ("rise_constraint", "fall_constraint")),
+                "clk to scan_out": bus_worst(model, "scan_out", "rising_edge", ("cell_rise", "cell_fall")),
                 "clk insertion": worst(model, "clk", "max_clock_tree_path", ("cell_rise", "cell_fall")),
             }
             text = ", ".join(f"{name} {'none' if value is None else f'{value:.1f} ps'}"
                              for name, value in figures.items())
-            print(f"NOTE {corner} at {REFERENCE_SLEW_PS:g} ps slew and {REFERENCE_LOAD_FF:g} fF, worst bit: {text}")
+            arc_count = sum(len(pin.find("timing")) for pin in model["pins"].values())
+            print(f"NOTE {mode} {corner} at {REFERENCE_SLEW_PS:g} ps slew and {REFERENCE_LOAD_FF:g} fF, {arc_count} "
+                  f"timing groups, worst bit: {text}")
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         report.check("views.read", False, f"{type(error).__name__}: {error}")
 

@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CHECK_VIEWS = ROOT / "scripts" / "check_views.py"
 LARGE_FILES = ("knn_scorer.spef", "knn_scorer.gds")
+ROUTED_LINK = "routed.def"
 
 
 # DAMAGES
@@ -83,6 +84,62 @@ def liberty_truncated(views):
     return True, "views.read"
 
 
+def routed_pin_gone(views):
+    """The routed layout has no pin score_flag, which every view still has."""
+    path = views / ROUTED_LINK
+    text, count = re.subn(r"^    - score_flag \+ NET .*?;\n", "", path.read_text(), count=1, flags=re.M | re.S)
+    path.unlink()
+    path.write_text(text)
+    return count == 1, "lib.shift.SS.pins"
+
+
+def shift_liberty_direction(views):
+    """In the shift SS model, scan_in[3] becomes an output."""
+    path = views / "knn_scorer_shift_SS.lib"
+    text, count = re.subn(r'(pin\("scan_in\[3\]"\) \{\s*direction : )input;', r"\1output;", path.read_text(), count=1)
+    path.write_text(text)
+    return count == 1, "lib.shift.SS.pins"
+
+
+def shift_liberty_conditions(views):
+    """The shift TT model carries the operating conditions of the FF libraries."""
+    path = views / "knn_scorer_shift_TT.lib"
+    text = path.read_text()
+    text, first = re.subn(r"temperature : 25;", "temperature : 0;", text, count=1)
+    text, second = re.subn(r"voltage : 0\.7;", "voltage : 0.77;", text, count=1)
+    path.write_text(text)
+    return first == 1 and second == 1, "lib.shift.TT.corner"
+
+
+def shift_liberty_from_func(views):
+    """The shift FF model is the functional FF model under the shift library name."""
+    text, count = re.subn(r"^library \(knn_scorer_FF\)", "library (knn_scorer_shift_FF)",
+                          (views / "knn_scorer_FF.lib").read_text(), count=1, flags=re.M)
+    (views / "knn_scorer_shift_FF.lib").write_text(text)
+    return count == 1, "lib.shift.FF.mode"
+
+
+def shift_liberty_slow_as_fast(views):
+    """The shift FF model is the shift SS model under the FF name and conditions."""
+    slow = (views / "knn_scorer_shift_SS.lib").read_text()
+    fast = (views / "knn_scorer_shift_FF.lib").read_text()
+    head = r"^.*?(?=^  lu_table_template)"
+    slow_head = re.search(head, slow, re.M | re.S)
+    fast_head = re.search(head, fast, re.M | re.S)
+    if not slow_head or not fast_head:
+        return False, "lib.shift.corner_order"
+    (views / "knn_scorer_shift_FF.lib").write_text(fast_head.group(0) + slow[slow_head.end():])
+    return True, "lib.shift.corner_order"
+
+
+def shift_liberty_truncated(views):
+    """The shift SS model stops a third of the way in."""
+    path = views / "knn_scorer_shift_SS.lib"
+    text = path.read_text()
+    path.write_text(text[:len(text) // 3])
+    return True, "views.read"
+
+
 def sdc_unresolved(views):
     """The integrator's constraints still ask the helper for the reference register of clk."""
     path = views / "knn_scorer.sdc"
@@ -92,8 +149,46 @@ def sdc_unresolved(views):
     return count == 1, "sdc.resolved"
 
 
+def shift_sdc_unresolved(views):
+    """The integrator's shift constraints still ask the helper for the reference register of aclk."""
+    path = views / "knn_scorer_shift.sdc"
+    text, count = re.subn(r"^set axi_clock .*$", "set axi_clock [at_mean_arrival aclk]", path.read_text(), count=1,
+                          flags=re.M)
+    path.write_text(text)
+    return count == 1, "sdc.shift.resolved"
+
+
+def shift_sdc_functional(views):
+    """The integrator's shift constraints hold scan_en at 0, as functional mode does."""
+    path = views / "knn_scorer_shift.sdc"
+    text, count = re.subn(r"^set_case_analysis 1 (\[get_ports scan_en\])$", r"set_case_analysis 0 \1", path.read_text(),
+                          count=1, flags=re.M)
+    path.write_text(text)
+    return count == 1, "sdc.shift.mode"
+
+
+def shift_readback_differs(views):
+    """The read-back of the shift constraints gave 0.1 ps more setup slack at FF than the committed ones."""
+    path = views / "run" / "shift_abstract.log"
+    text, count = re.subn(r"^(Views: shift FF setup and hold slack \S+ and \S+ ps, from the copy )(\S+)",
+                          lambda match: f"{match.group(1)}{float(match.group(2)) + 0.1:.2f}", path.read_text(),
+                          count=1, flags=re.M)
+    path.write_text(text)
+    return count == 1, "sdc.shift.readback"
+
+
+def shift_readback_missing(views):
+    """The read-back of the shift constraints stopped before TT."""
+    path = views / "run" / "shift_abstract.log"
+    text, count = re.subn(r"^Views: shift (TT|FF) setup and hold slack .*\n", "", path.read_text(), flags=re.M)
+    path.write_text(text)
+    return count == 2, "sdc.shift.readback"
+
+
 DAMAGES = [lef_pin_gone, lef_size, netlist_port_added, liberty_direction, liberty_conditions, liberty_slow_as_fast,
-           liberty_truncated, sdc_unresolved]
+           liberty_truncated, sdc_unresolved, routed_pin_gone, shift_liberty_direction, shift_liberty_conditions,
+           shift_liberty_from_func, shift_liberty_slow_as_fast, shift_liberty_truncated, shift_sdc_unresolved,
+           shift_sdc_functional, shift_readback_differs, shift_readback_missing]
 
 
 # RUNS
@@ -106,14 +201,16 @@ def run_check(views, routed):
     return result.returncode, found
 
 
-def copy_views(source, target):
-    """The small views are copied, the parasitics and GDS only linked."""
+def copy_views(source, target, routed):
+    """The small views and the run logs are copied, the parasitics, GDS and routed layout only linked."""
     target.mkdir()
+    os.symlink(Path(routed).resolve(), target / ROUTED_LINK)
     for entry in source.iterdir():
         if entry.is_file() and entry.name in LARGE_FILES:
             os.symlink(entry.resolve(), target / entry.name)
         elif entry.is_file():
             shutil.copy(entry, target / entry.name)
+    shutil.copytree(source / "run", target / "run")
 
 
 def main():
@@ -136,12 +233,12 @@ def main():
     with tempfile.TemporaryDirectory() as scratch:
         for damage in DAMAGES:
             views = Path(scratch) / damage.__name__
-            copy_views(Path(args.views), views)
+            copy_views(Path(args.views), views, args.routed)
             applied, check = damage(views)
             if not applied:
                 expect(f"damaged.{damage.__name__}", False, "the damage found nothing to change")
                 continue
-            code, found = run_check(views, args.routed)
+            code, found = run_check(views, views / ROUTED_LINK)
             state, detail = found.get(check, ("missing", ""))
             expect(f"damaged.{damage.__name__}", code != 0 and state == "FAIL", f"{check} {state}: {detail[:140]}")
 

@@ -34,8 +34,11 @@ Open, or not measured:
   because the next group to reach the merge is always a pixel's first group, which ignores the list.
 - The cell count is 18,035, against the plan's 50,000: the plan overestimated the lanes. Eight lanes is the
   largest legal count, so nothing was added.
-- The hand-off timing models hold functional mode only (`scan_en` at 0), and include the 5% derates of the
-  constraints.
+- The hand-off timing models come for functional mode (`scan_en` at 0) and shift mode (`scan_en` at 1). The two
+  sets differ by less than 0.4 ps, in the clock pins' figures only, because the scan flops' checks at D and SI hold
+  whatever `scan_en` is. `scan_en` has no arc in either set. The 5% derates of the constraints are in the setup,
+  hold, pulse-width and period figures, but not in the clock-to-output and insertion delays, which the chip's own
+  derates must cover.
 
 ## Targets
 
@@ -78,7 +81,7 @@ Verilator and Python 3. The ASAP7 platform is read where it is installed (`$FLOW
 | `make ci` | The test command (about 6 minutes): model checks, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the floorplan checks |
 | `make finish` | Synthesis and the layout to GDS, each stage redone only when its inputs' content changed |
 | `make signoff` | The layout as far as needed, the whole sign-off, then the own checks |
-| `make views` | The hand-off views in `build/views/`: LEF, SS/TT/FF Liberty, netlist, SPEF, SDC, GDS |
+| `make views` | The hand-off views in `build/views/`: LEF, SS/TT/FF Liberty and SDC of each mode, netlist, SPEF, GDS |
 
 `build/` holds every generated file and is not committed.
 
