@@ -55,9 +55,120 @@ Latency and rate
 A pixel accepted at edge e is scored at edge e+15, always. The merger aligns scores to pixel coordinates by that
 fixed delay. Pixels are accepted at most once every 8 cycles (133 Mpixel/s). There is no back-pressure on scores.
 
-Power and test
---------------
+Views
+-----
 
-Power and ground enter on the M8 and M9 mesh. The signal layers are M1 to M7 only, so the chip may route over the
-macro on M8 and M9 alone. Scan has eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``aclk``, shifted at
-100 MHz with ``scan_en`` high and both clocks from the tester with the same edges.
+``make views`` writes the hand-off views into ``build/views/`` from the routed layout. Every timing model and both
+constraint files were made in a session with one corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Corner
+     - Use
+   * - ``knn_scorer.lef``
+     - any
+     - any
+     - Abstract for placement and routing: outline, pins, blockages
+   * - ``knn_scorer_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - functional
+     - SS, TT, FF
+     - Timing models for the chip's functional timing
+   * - ``knn_scorer_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - shift
+     - SS, TT, FF
+     - Timing models for the chip's scan shift timing
+   * - ``knn_scorer.sdc``
+     - functional
+     - all
+     - The macro's constraints, for flat timing of the chip with the netlist and SPEF
+   * - ``knn_scorer_shift.sdc``
+     - shift
+     - all
+     - The same for scan shift
+   * - ``knn_scorer.v``, ``knn_scorer.spef``
+     - any
+     - one RC set
+     - Routed netlist and its extracted parasitics, for flat timing and gate-level simulation
+   * - ``knn_scorer.gds``
+     - any
+     - any
+     - Layout for the chip's GDS merge; the SRAMs are black boxes to be merged with the chip's SRAM views
+   * - ``knn_scorer_stage_slack.rpt``, ``_fanout.rpt``, ``_margins.rpt``
+     - functional, shift
+     - SS, FF
+     - Per-stage slack with the SRAM clocking, flop fanout with the register copies, worst paths
+
+Timing models
+-------------
+
+The models carry the macro's own 5% OCV on every setup, hold, pulse-width and minimum-period figure, and the
+SRAM's 10% derate where an SRAM path sets such a figure. Their clock-to-output and clock-tree-path figures carry
+no derate, since the model writer leaves it off those arcs. The chip should therefore apply its cell-delay derate
+to the macro's instances, which scales the clock-to-output arcs, and no check derate on them, which would count the
+macro's 5% twice. A chip-level ``set_timing_derate -cell_delay`` was seen to scale ``scan_out`` from 470.8 to
+494.4 ps at SS and to leave the ``scan_in`` hold figure unchanged.
+
+The SRAM has a typical-only view, so figures that rest on it are estimates. No port arc passes through an SRAM,
+because every input meets a register first and every output leaves one. The one figure that an SRAM sets is the
+minimum period of ``clk`` at TT and FF (683 and 592 ps), where the worst register-to-register path starts at an
+SRAM's clock. At SS that figure (906 ps) comes from the merge and threshold path.
+
+The functional and shift models differ by less than 0.4 ps, in the clock pins' figures only, because the scan
+flops check D and SI whatever ``scan_en`` is. The functional models therefore also ask for up to 110 ps of hold on
+``scan_in`` at SS. ``scan_en`` is held by case analysis in both modes and has no arc, so its change between shift
+and capture is timed by neither view.
+
+Each constraint file names the registers nearest the mean clock arrival, from which its port delays count. In
+shift mode those registers sit behind clock gates whose test enable ``scan_en`` holds at 1. OpenSTA passes no clock
+edge through an integrated clock gate with its enable held at 1, so with ``knn_scorer_shift.sdc`` it leaves the
+gated registers, and the port paths that count from them, untimed. The router's timer, the timer in which the file
+was read back, propagates the clock through the gates. Flat shift timing in OpenSTA must leave ``scan_en`` free.
+
+Abstract
+--------
+
+The macro is 181.548 x 92.880 um. The LEF blocks every routing layer from M1 to M9, and the threshold-voltage
+layers, over the whole outline, so the chip routes no signal over the macro. Signal pins are on M4 (west and east
+edges) and M5 (north and south edges).
+
+Power and ground are pins on M8 and M9, the macro's top mesh. On M9 the straps run north-south, 1.6 um wide, with
+VDD and VSS each every 10.8 um (16 VDD and 17 VSS shapes). On M8 they run east-west at the same width and pitch.
+The chip's M9 straps must continue the macro's on that pitch, since no layer lies above M9 to join them from.
+
+Power and IR drop
+-----------------
+
+One copy takes 61.8 mW on the bench's sustained workload at TT, of which 49.1 mW are the SRAMs and 12.8 mW the
+logic and its clock tree. Leakage is 1.0 mW of the total. The SRAM share is an estimate, since it holds the 3 mW
+per SRAM that the specification assumes (24.0 mW) and 25.1 mW from the SRAM's typical-only view. Sixteen copies
+take about 0.99 W.
+
+The static IR drop inside the macro is 0.64% of VDD (4.5 mV) and 0.50% on VSS, with the supplies held ideal at the
+M9 pins. The limit is 2.5% per rail from the chip's supply to the cells, so the chip's own grid may drop up to 1.86%
+on VDD to the macro's pins.
+
+Test
+----
+
+Scan has eight chains, shifted at 100 MHz with ``scan_en`` high and both clocks from the tester with the same
+edges. The scan flops have an inverting output, so each flop inverts the chain's data. The test program takes the
+polarity of each chain from the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``clk``
+     - 429 each
+   * - 6
+     - ``clk``
+     - 430
+   * - 7
+     - ``aclk``
+     - 948
