@@ -139,6 +139,11 @@ of ``clk`` at the pins, and we add those 20 ps to the uncertainty of every path 
 directions. ``aclk`` drives only the register port and its registers. A value that crosses leaves a register on one
 side and lands in a register on the other.
 
+Each clock has one tree, built to a skew of 15 ps on estimated wires and evened out again after routing. Each SRAM
+clock pin takes as much load as fifty flops, so it gets a buffer of its own beside the pin before the tree is
+built, and the tree balances that buffer as one more sink. The SRAMs are then clocked within the arrival range of
+the flops that drive and capture them.
+
 Resets
 ------
 

@@ -4,97 +4,52 @@ source [file join [file dirname [info script]] open.tcl]
 
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
+# SRAM CLOCK BUFFERS
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked apart from the lane flops. Their clock
-# pins leave the net for the build and join the register tree after it.
-set sram_clock_pins {}
+# Each SRAM clock pin takes 25 fF, as much as fifty flops, and the tree builder would give it a macro tree of its
+# own, clocked apart from the lane flops. Each pin therefore gets a buffer beside it before the tree is built, and
+# the builder balances that buffer's input as one more sink of the register tree, counting the time behind it.
+# A buffer hung on the finished tree instead loads a net that was balanced without it, so the leaves under that net
+# come late by as much as the placement makes the new wire long.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
+set sram_buffers {}
+set sram_index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm $macro_clock_pin]
-  dict set sram_clock_pins $inst [$iterm getNet]
-  $iterm disconnect
+  set pin [$inst findITerm $macro_clock_pin]
+  set pin_box [$pin getBBox]
+  set clock_net [$pin getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {[$pin_box xMin] - $halo - [$sram_buffer_master getWidth]}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  $pin disconnect
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  dict set sram_buffers $inst $buffer
+  incr sram_index
 }
 
 # CLOCK TREE
 
-# Clock wires are estimated on M5, where the tree is routed, not on the platform's default layer.
+# Leaf clock wires are estimated with M5's values, not the platform's default for clocks. Most leaf wire is routed
+# on M2 and M3, but the nets are short, and their delays came within about 1 ps of extraction.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   {*}[tool_args clock_tree_synthesis]
-
-# Each SRAM clock pin takes 25 fF, as much as fifty flops, so it gets a buffer of its own beside the pin. That
-# buffer hangs on the net that feeds the leaf buffer nearest the pin, so that the SRAM is clocked at the level of
-# the lane flops around it. Leaves behind clock gates are left out, because the SRAMs are clocked free.
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc clock_port_of {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaves $net]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      dict set leaves $net [list [$iterm getInst] [clock_port_of $net]]
-    }
-  }
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set sram_index 0
-dict for {sram root_net} $sram_clock_pins {
-  set pin_box [[$sram findITerm $macro_clock_pin] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  dict for {net leaf} $leaves {
-    lassign $leaf buffer port
-    if {$port ne [$root_net getName]} continue
-    lassign [center $buffer] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of the [$root_net getName] tree for [$sram getName]"
-  }
-  set feed [[$best findITerm A] getNet]
-
-  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_index]
-  set net [odb::dbNet_create $block clknet_sram_$sram_index]
-  $net setSigType CLOCK
-  set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
-  $buffer setLocation [expr {[$pin_box xMin] - $halo - [[$buffer getMaster] getWidth]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  [$sram findITerm $macro_clock_pin] connect $net
-  puts [format "Clock tree: %s clocked from %s through %s" [$sram getName] [$feed getName] [$buffer getName]]
-  incr sram_index
-}
 global_connect
 detailed_placement
+
+dict for {sram buffer} $sram_buffers {
+  puts [format "Clock tree: %s clocked from %s through %s" [$sram getName] [[[$buffer findITerm A] getNet] getName] \
+    [$buffer getName]]
+}
 
 # PORT BUDGETS FROM THE TREE
 

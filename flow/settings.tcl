@@ -60,7 +60,7 @@ set clock_wire_layer M5              ;# the tree's own layer, 19 ohm/um against 
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 20
-set clock_max_skew 15                ;# ps; the routed tree ends some 10 ps wider, within the 30 ps skew limit
+set clock_max_skew 15                ;# ps; routing added under 2 ps to the tree's own skew, within the 30 ps limit
 set clock_max_sink_slew 50           ;# ps at SS, for 60 ps at the typical corner
 
 # TIMING REPAIR
