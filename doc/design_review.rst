@@ -28,7 +28,7 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - medium
      - One sorter stage shaped like the merge. The k select and threshold compare fold into the last merge cycle
        through the merge's ranks. Latency falls from 17 to 15.
-     - Per-stage slack report at placement and on the routed design: 104.8 ps of spread in run 007.
+     - Per-stage slack report at placement and on the routed design: 110.3 ps of spread in run 009.
    * - R3
      - A synchronous reset of the register port cannot reach ``SEGMENT`` flops behind a closed clock gate, so they
        keep old values or stay unknown from power-up.

@@ -108,24 +108,26 @@ The models carry the macro's own 5% OCV on every setup, hold, pulse-width and mi
 SRAM's 10% derate where an SRAM path sets such a figure. Their clock-to-output and clock-tree-path figures carry
 no derate, since the model writer leaves it off those arcs. The chip should therefore apply its cell-delay derate
 to the macro's instances, which scales the clock-to-output arcs, and no check derate on them, which would count the
-macro's 5% twice. A chip-level ``set_timing_derate -cell_delay`` was seen to scale ``scan_out`` from 470.8 to
-494.4 ps at SS and to leave the ``scan_in`` hold figure unchanged.
+macro's 5% twice. In a test top around the shift model at SS (run 008), ``set_timing_derate -cell_delay 1.05``
+scaled the ``scan_out[5]`` clock-to-output from 470.8 to 494.4 ps and left the ``scan_in`` hold figure unchanged.
 
 The SRAM has a typical-only view, so figures that rest on it are estimates. No port arc passes through an SRAM,
-because every input meets a register first and every output leaves one. The one figure that an SRAM sets is the
-minimum period of ``clk`` at TT and FF (683 and 592 ps), where the worst register-to-register path starts at an
-SRAM's clock. At SS that figure (906 ps) comes from the merge and threshold path.
+because every input meets a register first and every output leaves one. The one figure that an SRAM path can set
+is the minimum period of ``clk`` (901, 697 and 600 ps at SS, TT and FF in run 009). At TT and FF, where the SRAM's
+delay does not shrink with the corner, the worst register-to-register path started at an SRAM's clock in run
+008's models, so those two figures are estimates.
 
-The functional and shift models differ by less than 0.4 ps, in the clock pins' figures only, because the scan
+The functional and shift models of run 008 differ by less than 0.4 ps, in the clock pins' figures only, because the scan
 flops check D and SI whatever ``scan_en`` is. The functional models therefore also ask for up to 110 ps of hold on
 ``scan_in`` at SS. ``scan_en`` is held by case analysis in both modes and has no arc, so its change between shift
 and capture is timed by neither view.
 
 Each constraint file names the registers nearest the mean clock arrival, from which its port delays count. In
-shift mode those registers sit behind clock gates whose test enable ``scan_en`` holds at 1. OpenSTA passes no clock
-edge through an integrated clock gate with its enable held at 1, so with ``knn_scorer_shift.sdc`` it leaves the
-gated registers, and the port paths that count from them, untimed. The router's timer, the timer in which the file
-was read back, propagates the clock through the gates. Flat shift timing in OpenSTA must leave ``scan_en`` free.
+shift mode every clock gate has its test enable ``scan_en`` held at 1. OpenSTA passes no clock edge through an
+integrated clock gate whose enable is held at 1, so with ``knn_scorer_shift.sdc`` it leaves the gated registers
+untimed, and with them the scan ports' paths: on run 009's views it timed none of the 16 paths at ``scan_in`` and
+``scan_out``. The router's timer, in which the file was read back, and the sign-off's timer propagate the clock
+through the gates. Flat shift timing in OpenSTA must leave ``scan_en`` free.
 
 Abstract
 --------
@@ -141,10 +143,10 @@ The chip's M9 straps must continue the macro's on that pitch, since no layer lie
 Power and IR drop
 -----------------
 
-One copy takes 61.8 mW on the bench's sustained workload at TT, of which 49.1 mW are the SRAMs and 12.8 mW the
-logic and its clock tree. Leakage is 1.0 mW of the total. The SRAM share is an estimate, since it holds the 3 mW
-per SRAM that the specification assumes (24.0 mW) and 25.1 mW from the SRAM's typical-only view. Sixteen copies
-take about 0.99 W.
+One copy takes 61.9 mW on the bench's sustained workload at TT (run 009), of which 49.1 mW are the SRAMs and
+12.9 mW the logic and its clock tree. Leakage is 1.0 mW of the total. The SRAM share is an estimate, since it
+holds the 3 mW per SRAM that the specification assumes (24.0 mW) and 25.1 mW from the SRAM's typical-only view.
+Sixteen copies take about 0.99 W.
 
 The static IR drop inside the macro is 0.64% of VDD (4.5 mV) and 0.50% on VSS, with the supplies held ideal at the
 M9 pins. The limit is 2.5% per rail from the chip's supply to the cells, so the chip's own grid may drop up to 1.86%

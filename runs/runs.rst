@@ -82,8 +82,16 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,283 um2, 57.3%
+   * - `009-sram-clock-sinks <009-sram-clock-sinks.rst>`_
+     - GDS, sign-off, release, own checks
+     - +37.2
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 3,247 um2, 57.1%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them. The
-whole sign-off passed on runs 005 to 008. Run 008 rebuilt run 007 from an empty build folder and repeated it
-exactly, and runs/signoff.csv holds their figures.
+whole sign-off passed on runs 005 to 009. Run 008 rebuilt run 007 from an empty build folder and repeated it
+exactly. Run 009, rebuilt the same way, is release 1.0, and runs/signoff.csv holds its figures.
