@@ -127,7 +127,10 @@ shift mode every clock gate has its test enable ``scan_en`` held at 1. OpenSTA p
 integrated clock gate whose enable is held at 1, so with ``knn_scorer_shift.sdc`` it leaves the gated registers
 untimed, and with them the scan ports' paths: on run 009's views it timed none of the 16 paths at ``scan_in`` and
 ``scan_out``. The router's timer, in which the file was read back, and the sign-off's timer propagate the clock
-through the gates. Flat shift timing in OpenSTA must leave ``scan_en`` free.
+through the gates. For flat shift timing in OpenSTA, hold the scan flops' SE pins at 1 in place of the ``scan_en``
+port (``set_case_analysis 1`` on the SE pins of the SDFH cells). The gates' test pins then stay free and pass the
+clock, and the tool adds gating checks from ``scan_en`` to them. On run 009's views at SS that timed all 16 scan
+port paths, with the gating checks the worst setup (+4.33 ns) and +29.1 ps the worst hold.
 
 Abstract
 --------

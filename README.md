@@ -37,7 +37,8 @@ Open, or not measured:
 - The flat-timing script has nothing to judge, because the block is one level with no hardened partition.
 - In shift mode every clock gate has its test enable held at 1, and OpenSTA passes no clock edge through such a
   gate. With the integrator's shift constraints it therefore times none of the scan ports' paths (run 009); the
-  router's timer and the sign-off's propagate the clock through the gates. `scan_en` has no arc in either mode's
+  router's timer and the sign-off's propagate the clock through the gates. The integration notes give the
+  change that lets OpenSTA time them. `scan_en` has no arc in either mode's
   models, so its change between shift and capture is not timed by any view.
 - The functional and shift models differ by under 0.4 ps (run 008), because the scan flops check D and SI in
   either mode. The functional models therefore ask for up to 110 ps of hold on `scan_in` at SS.
