@@ -235,6 +235,34 @@ launching paths allow it, and to move the acceptance gates nearer the pin. Neith
 The worst hold paths are the AXI write data into the ``SEGMENT`` registers, where the hold buffers carry the path
 against 12.9 ps of skew between the port's reference register and the capturing flops.
 
+Stage slack and fanout at release
+---------------------------------
+
+From ``build/views/knn_scorer_stage_slack.rpt`` and ``knn_scorer_fanout.rpt`` (``make views``)::
+
+    Stage  Endpoints  Slack(ps)  Worst endpoint
+    L1           512       69.3  g_lane[2].u_lane.magnitude[7]$_DFF_P_/D
+    L2           968       69.2  g_lane[1].u_lane.square[59]$_DFF_P_/D
+    L3           152       41.0  g_lane[1].u_lane.distance[17]$_DFF_P_/D
+    X            304      376.4  u_sorter.candidate[78]$_DFF_P_/D
+    S             76       42.5  u_sorter.smallest[62]$_DFF_P_/D
+    M             76      151.4  u_merge.list[60]$_DFF_P_/D
+    score         26       55.7  u_threshold.score_dist[7]$_DFFE_PP_/D
+    PASS stage balance: spread 110.3 ps over L1, L2, L3, S, M, score (limit 140 ps), from L3 at 41.0 ps to M at 151.4 ps
+
+    Rank Loads Direct  SI Chain Position  Flop
+       1    23      2   1     6      223  u_sorter.out_first[1]$_DFF_P_
+       2    21     11   1     1      195  g_lane[0].u_lane.magnitude[53]$_DFF_P_
+       3    21     11   1     1      129  g_lane[1].u_lane.magnitude[29]$_DFF_P_
+    Register                       Flops Expected On chains Most loads
+    sorter first flag                  3        3         3         23
+    input issue flag                   2        2         2         20
+    port reset indicator               5        5         5         20
+    PASS fanout: 3952 data flops, most loads 23 at u_sorter.out_first[1]$_DFF_P_ (limit 24), 0 over; 1104 copy flops, 1104 on scan chains
+
+The spread runs from L3 to the merge, whose one-cycle insertion keeps 151.4 ps. The fanout margin is one load, on a
+copy of the sorter's first flag.
+
 SRAM clocking
 -------------
 
