@@ -1,5 +1,5 @@
 Honeyberry-KNN scorer: specification
-===================================
+====================================
 
 ``knn_scorer`` is the nearest-neighbour outlier scorer of the inspector's image processor, one per sensor tap. It
 takes a pixel of eight signed 8-bit channels and a 5-bit segment code, forms the exact squared Euclidean distance to
