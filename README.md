@@ -42,6 +42,8 @@ Open, or not measured:
   models, so its change between shift and capture is not timed by any view.
 - The functional and shift models differ by under 0.4 ps (run 008), because the scan flops check D and SI in
   either mode. The functional models therefore ask for up to 110 ps of hold on `scan_in` at SS.
+- The ECO stage's clock tree repair counts clock gate and SRAM pins into its skew, so it reroutes 100 to 300
+  clock connections for under 1 ps at the registers on the committed placement (run 009 record).
 - One mutant survives in some draws: the reset value of the sorter's X-stage valid flag. It changes no output,
   because the next group to reach the merge is always a pixel's first group, which ignores the list.
 - The cell count is 18,035, against the plan's 50,000: the plan overestimated the lanes. Eight lanes is the
