@@ -59,6 +59,20 @@ if {![llength $clock_gates]} {
 }
 set_dont_touch $clock_gates
 
+# The revision's tie cells stay in pairs, the unloaded cell of each pair too, and each revision bit stays a net of its
+# own between its tie cell and the read data, so that a change of metal and vias alone can set another value.
+set revision_cells [get_cells -hierarchical {*u_revision.*u_high *u_revision.*u_low}]
+if {[llength $revision_cells] != 16} {
+  error "found [llength $revision_cells] revision tie cells, not 16"
+}
+set_dont_touch $revision_cells
+# Only the driving cell's net of each bit is read.
+set revision_nets [get_nets -hierarchical {*u_revision.*high *u_revision.*low}]
+if {[llength $revision_nets] != 8} {
+  error "found [llength $revision_nets] revision bit nets, not 8"
+}
+set_dont_touch $revision_nets
+
 # SYNTHESIS
 
 # Port delays count from the registers' mean clock arrival at sign-off, so the estimate takes the clock tree as
