@@ -4,6 +4,7 @@
     "rtl/knn_clock_gate.sv",
     "rtl/knn_reset_sync.sv",
     "rtl/knn_sram.sv",
+    "rtl/knn_revision.sv",
     "rtl/knn_input.sv",
     "rtl/knn_lane.sv",
     "rtl/knn_sorter.sv",

@@ -44,9 +44,18 @@ module knn_regport #(
   input  logic              busy
 );
 
-  localparam logic [31:0] IDENTIFICATION = {16'h4B4E, 8'(LANES), 8'h01};
+  localparam logic [7:0]  REVISION = 8'h02;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
+
+  // IDENTIFICATION
+
+  logic [7:0]  revision;
+  logic [31:0] identification;
+
+  knn_revision #(.VALUE(REVISION)) u_revision (.revision(revision));
+
+  assign identification = {16'h4B4E, 8'(LANES), revision};
 
   // ACCESS SELECTION
 
@@ -190,7 +199,7 @@ module knn_regport #(
   end
 
   // Every select is clear for a read that ends with SLVERR, so it returns zero.
-  assign read_value = ({32{read_id}} & IDENTIFICATION) | ({32{read_status}} & status) | segment_value | window_value;
+  assign read_value = ({32{read_id}} & identification) | ({32{read_status}} & status) | segment_value | window_value;
 
   knn_clock_gate u_gate_read (.clk(aclk), .enable((read_response & response_open) | axi_reset[8]), .test_enable(scan_en), .gated_clk(gclk_read));
 

@@ -133,9 +133,9 @@ def test_address_map():
 
 def test_register_port():
     scorer = model.Scorer()
-    check(model.id_value() == 0x4B4E_0801, "ID is not 0x4B4E0801")
-    check(model.id_value(4) == 0x4B4E_0401, "ID at four lanes is not 0x4B4E0401")
-    check(scorer.read(0x0000) == (model.OKAY, 0x4B4E_0801), "ID read is wrong")
+    check(model.id_value() == 0x4B4E_0802, "ID is not 0x4B4E0802")
+    check(model.id_value(4) == 0x4B4E_0402, "ID at four lanes is not 0x4B4E0402")
+    check(scorer.read(0x0000) == (model.OKAY, 0x4B4E_0802), "ID read is wrong")
     check(scorer.write(0x0000, 0) == model.SLVERR, "a write to ID is not SLVERR")
     check(scorer.write(0x0004, 0) == model.SLVERR, "a write to STATUS is not SLVERR")
     check(scorer.read(0x0006) == (model.SLVERR, 0), "a misaligned read is not SLVERR with zero data")
