@@ -34,6 +34,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # clock gates to their own enables.
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan inputs reach only the scan data pins of the first flop of each chain, which scan_en at 0 deselects, so
+# they are held here and timed in shift mode alone. The equivalence check of the placed netlist with the RTL, with
+# scan_en at 0, shows that no register or output depends on them.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 # PORT DRIVE AND LOAD
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

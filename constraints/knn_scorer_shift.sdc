@@ -30,9 +30,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
 
-# Shift mode holds scan shift on. Every scan flop then takes its scan input, so only the chains are timed, and
-# every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own paths to the scan flops and to the clock gates' test pins are timed at the
+# shift period. The functional paths are timed at that period too, which they meet with nanoseconds to spare.
 
 # PORT DRIVE AND LOAD
 
