@@ -46,6 +46,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 global_connect
 detailed_placement
 
+# The spare flops are sinks of the tree now, and from here on no repair may resize or remove them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+puts "Clock tree: $spare_flops spare flops protected"
+
 dict for {sram buffer} $sram_buffers {
   puts [format "Clock tree: %s clocked from %s through %s" [$sram getName] [[[$buffer findITerm A] getNet] getName] \
     [$buffer getName]]

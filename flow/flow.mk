@@ -61,8 +61,8 @@ $(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/3_scan_swap.stamp | $(PNR_DIR)/2_power_gr
 # PLACEMENT AND SCAN STITCH
 
 $(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_scan_swap.stamp FORCE
-	@$(STAMP) $@ "$(PNR_VERSION)" $< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/reports.tcl \
-	  flow/stage_slack.tcl flow/place_checks.tcl
+	@$(STAMP) $@ "$(PNR_VERSION)" $< $(FLOW_COMMON) flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
+	  flow/revision_cells.tcl flow/scan_enable.tcl flow/reports.tcl flow/stage_slack.tcl flow/place_checks.tcl
 
 # The timer only warns of a constraint that matches nothing, so the stage's log is searched for it.
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.stamp | $(PNR_DIR)/3_scan_swap.odb

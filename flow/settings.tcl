@@ -52,6 +52,17 @@ set scan_chains_core 7               ;# chains 0 to 6 on clk, chain 7 on aclk
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
+# SPARE CELLS
+
+# About 1% of the cells: 25 groups of eight cells and eight flops. The kit has no multiplexer, so AO22 stands for
+# one, with the group's inverter on the select.
+set spare_groups 25
+set spare_gate_masters {INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L
+  OAI21x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_flop_master SDFHx1_ASAP7_75t_L
+set spare_flops {input clk lane1 clk lane3 clk lane4 clk lane6 clk east clk regport aclk regport aclk}
+
 # CLOCK TREE
 
 set macro_clock_pin clk
