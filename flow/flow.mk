@@ -11,7 +11,7 @@ PNR_VERSION  = $(shell $(PNR) --version)
 KLAYOUT     ?= klayout
 
 .PHONY: floorplan place cts route eco finish picture check-floorplan check-floorplan-damaged check-place-damaged check-layout \
-  check-layout-timing check-layout-damaged
+  check-layout-timing check-layout-damaged check-spares check-spares-damaged
 
 floorplan: $(PNR_DIR)/3_scan_swap.odb
 place: $(PNR_DIR)/4_place.odb
@@ -153,6 +153,15 @@ check-layout-timing: $(PNR_DIR)/final.odb
 check-layout-damaged: $(PNR_DIR)/final.odb
 	$(PYTHON) tests/check_layout_damaged.py --routed $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v \
 	  --spef $(PNR_DIR)/final.spef --sdc $(FUNC_SDC)
+
+# Spare cells against their list and the settings, and the revision tie pairs beside their read data registers
+check-spares: $(PNR_DIR)/final.odb
+	@mkdir -p $(LAYOUT_CHECKS)
+	$(PYTHON) scripts/check_spares.py --routed $(PNR_DIR)/final.def --spares $(PNR_DIR)/spare_cells.csv \
+	  --report $(LAYOUT_CHECKS)/spares.rpt
+
+check-spares-damaged: $(PNR_DIR)/final.odb
+	$(PYTHON) tests/check_spares_damaged.py --routed $(PNR_DIR)/final.def --spares $(PNR_DIR)/spare_cells.csv
 
 # The placement checks must fail on a copy of the constraints with unconstrained outputs, on one that names a port
 # that does not exist, on an overlapping macro and on a cell off its supply.
