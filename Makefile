@@ -25,9 +25,9 @@ cases:
 # The whole sign-off, from a layout rebuilt as far as its inputs changed, then the project's own checks of what the
 # sign-off command does not measure. Both run to the end; either failing fails the target.
 # Each own check is followed by its test on damaged inputs, which must fail it.
-OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-reset-x views \
+OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-reset-x check-spares views \
   check-floorplan-damaged check-place-damaged check-layout-damaged check-scan-damaged check-reset-x-damaged \
-  check-views-damaged check-reports-damaged
+  check-spares-damaged check-views-damaged check-reports-damaged
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
