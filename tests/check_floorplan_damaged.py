@@ -30,9 +30,12 @@ def break_chain(placed, floorplan):
 
 
 def mix_clocks(placed, floorplan):
-    # The first flop of chain 7, behind the port's input buffer, moves from aclk to clk.
-    buffer = re.search(r"- scan_in\[7\] \( PIN scan_in\[7\] \) \( (\S+) A \)", placed).group(1)
-    flop = re.search(rf"- \S+ \( {re.escape(buffer)} Y \)(?: \( \S+ \S+ \))*? \( (\S+) SI \)", placed).group(1)
+    # The first flop of chain 7 moves from aclk to clk. A port held constant in the functional constraints gets no
+    # input buffer, so the flop may sit on the port's net itself.
+    first = re.search(r"- scan_in\[7\] \( PIN scan_in\[7\] \) \( (\S+) (A|SI) \)", placed)
+    flop = first.group(1)
+    if first.group(2) == "A":
+        flop = re.search(rf"- \S+ \( {re.escape(flop)} Y \)(?: \( \S+ \S+ \))*? \( (\S+) SI \)", placed).group(1)
     terminal = f" ( {flop} CLK )"
     placed = placed.replace(terminal, "", 1)
     return placed.replace("- clk ( PIN clk )", "- clk ( PIN clk )" + terminal, 1), floorplan
