@@ -26,7 +26,8 @@ lane_colours = ["#0d2a63", "#1f5fbf", "#4a9ae8", "#8cc4f2", "#00695c", "#26a69a"
 for lane, colour in enumerate(lane_colours):
     groups.append((f"lane{lane}", f"lane {lane}", [f"g_lane[{lane}].u_lane."], colour))
 colours = {key: colour for key, _, _, colour in groups}
-colours.update({"other": "#b4b4b4", "sram": "#303030", "pins": "#000000", "die": "#707070", "text": "#202020"})
+colours.update({"other": "#b4b4b4", "spare": "#ff00ff", "sram": "#303030", "pins": "#000000", "die": "#707070",
+                "text": "#202020"})
 
 # MASTERS
 
@@ -87,10 +88,13 @@ placement = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
 # CELLS BY UNIT
 
 # A cell belongs to a unit by its hierarchical name. Cells that the flow inserted (clock tree, repair and hold
-# buffers, scan enable buffers) and the top level's own cells stay grey. Fill and taps are not drawn.
+# buffers, scan enable buffers) and the top level's own cells stay grey. Fill and taps are not drawn. The spare
+# cells, which the flow places in every unit region, get a colour of their own. The revision tie cells belong to
+# the register port by name.
 regions = {key: pya.Region() for key in colours}
 counts = {key: 0 for key, _, _, _ in groups}
 counts["other"] = 0
+counts["spare"] = 0
 srams = []
 physical = 0
 
@@ -113,6 +117,10 @@ for entry in section("COMPONENTS"):
         srams.append((name, box))
     elif master["class"].startswith(physical_classes):
         physical += 1
+    elif name.startswith("spare_"):
+        regions["spare"].insert(box)
+        counts["spare"] += 1
+        continue
     else:
         key = next((key for key, _, prefixes, _ in groups if name.startswith(tuple(prefixes))), "other")
         regions[key].insert(box)
@@ -121,11 +129,14 @@ for entry in section("COMPONENTS"):
 for key, unit, _, _ in groups:
     if counts[key] == 0:
         fail(f"no cell of the {unit} in {def_file}")  # noqa: F821
+if counts["spare"] == 0:
+    fail(f"no spare cell in {def_file}")  # noqa: F821
 if len(srams) != 8:
     fail(f"{len(srams)} SRAMs in {def_file}, not 8")  # noqa: F821
 
 logic = sum(counts.values())
-print(f"Picture: {logic} logic cells, {logic - counts['other']} in units, {counts['other']} outside them "
+in_units = logic - counts["other"] - counts["spare"]
+print(f"Picture: {logic} logic cells, {in_units} in units, {counts['spare']} spare, {counts['other']} outside them "
       f"({100.0 * counts['other'] / logic:.1f}%), {physical} fill and tap cells not drawn")
 print("Picture: " + ", ".join(f"{unit} {counts[key]}" for key, unit, _, _ in groups))
 
@@ -197,7 +208,7 @@ for lane in range(8):
     x += swatch + microns(0.4)
 entries = [("", "lanes 0 to 7")]
 entries += [(key, unit) for key, unit, _, _ in groups if not key.startswith("lane")]
-entries += [("other", "other cells"), ("sram", "SRAM")]
+entries += [("other", "other cells"), ("spare", "Spare cells"), ("sram", "SRAM")]
 for key, entry in entries:
     shapes = label(entry, 0, 0)
     if x + swatch + shapes.bbox().width() > die_box.right:
@@ -227,15 +238,17 @@ view.set_config("grid-visible", "false")
 index = view.show_layout(layout, False)
 view.clear_layers()
 
-# Drawing order: die outline, grey cells, units, then SRAM outlines, pins and text on top.
+# Drawing order: die outline, grey cells, units, spare cells, then SRAM outlines, pins and text on top. A spare
+# group is about 3 um by one row, so it gets a wide frame to stay visible at the picture's scale.
 outlined = {"die": 1, "sram": 2}
-for key in ["die", "other"] + [key for key, _, _, _ in groups] + ["sram", "pins", "text"]:
+framed = {"spare": 3}
+for key in ["die", "other"] + [key for key, _, _, _ in groups] + ["spare", "sram", "pins", "text"]:
     node = pya.LayerPropertiesNode()
     node.source = f"{layout.get_info(layers[key]).layer}/0@{index + 1}"
     node.fill_color = int(colours[key][1:], 16)
     node.frame_color = int(colours[key][1:], 16)
     node.dither_pattern = 1 if key in outlined else 0
-    node.width = outlined.get(key, 1)
+    node.width = outlined.get(key, framed.get(key, 1))
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 
