@@ -4,7 +4,7 @@ module knn_merge (
   input  logic             scan_en,
   input  logic [3:0][18:0] smallest,
   input  logic             in_valid,
-  input  logic [2:0]       in_first,          // 0 and 1 for two list entries each, 2 for the group
+  input  logic [4:0]       in_first,          // 0 to 3 for the list entries, 4 for the group
   input  logic             in_last,
   output logic [7:0][18:0] candidate,
   output logic [7:0][3:0]  candidate_rank,
@@ -14,7 +14,7 @@ module knn_merge (
 
   logic [3:0][18:0] list;
 
-  assign first_group = in_valid & in_first[2];
+  assign first_group = in_valid & in_first[4];
   assign last_group = in_valid & in_last;
 
   // CANDIDATES
@@ -62,12 +62,12 @@ module knn_merge (
     candidate_rank = '0;
     for (int position = 0; position < 4; position++) begin
       for (int i = 0; i <= position; i++)
-        candidate_rank[i][position] = ~in_first[i / 2] & group_ahead_count[i][position - i];
+        candidate_rank[i][position] = ~in_first[i] & group_ahead_count[i][position - i];
       for (int j = 0; j <= position; j++) begin
         if (j == position)
-          candidate_rank[4 + j][position] = in_first[2] | list_ahead_count[j][0];
+          candidate_rank[4 + j][position] = in_first[4] | list_ahead_count[j][0];
         else
-          candidate_rank[4 + j][position] = ~in_first[2] & list_ahead_count[j][position - j];
+          candidate_rank[4 + j][position] = ~in_first[4] & list_ahead_count[j][position - j];
       end
     end
   end

@@ -3,7 +3,7 @@ module knn_regport #(
   parameter int LANES = 8
 ) (
   input  logic              aclk,
-  input  logic [12:0]       axi_reset,          // logic reset replicas
+  input  logic [16:0]       axi_reset,          // logic reset replicas
   input  logic [4:0]        axi_in_reset,       // 0 port control, 1-2 THRESHOLD and 3-4 K_MINUS_1 write data
   input  logic              core_in_reset,
   input  logic              scan_en,
@@ -154,7 +154,7 @@ module knn_regport #(
   assign response_error = access_error | (access_window & core_in_reset);
 
   always_ff @(posedge aclk) begin
-    if (axi_reset[12])
+    if (axi_reset[16])
       window_request <= 1'b0;
     else
       window_request <= (window_handshake & axi_released & ~core_in_reset) | (window_request & ~window_done & ~core_in_reset);
@@ -166,7 +166,7 @@ module knn_regport #(
   end
 
   always_ff @(posedge aclk) begin
-    if (axi_reset[12])
+    if (axi_reset[16])
       s_axi_bresp <= OKAY;
     else if (write_response & response_open)
       s_axi_bresp <= response_error ? SLVERR : OKAY;
@@ -203,21 +203,22 @@ module knn_regport #(
 
   knn_clock_gate u_gate_read (.clk(aclk), .enable((read_response & response_open) | axi_reset[8]), .test_enable(scan_en), .gated_clk(gclk_read));
 
-  for (genvar part = 0; part < 4; part++) begin : g_read_data
-    logic [7:0] data;
+  // One reset replica for each nibble, because synthesis folds the reset into each term of the read select.
+  for (genvar part = 0; part < 8; part++) begin : g_read_data
+    logic [3:0] data;
 
     always_ff @(posedge gclk_read) begin
       if (axi_reset[8 + part])
         data <= '0;
       else
-        data <= read_value[8*part +: 8];
+        data <= read_value[4*part +: 4];
     end
 
-    assign s_axi_rdata[8*part +: 8] = data;
+    assign s_axi_rdata[4*part +: 4] = data;
   end
 
   always_ff @(posedge gclk_read) begin
-    if (axi_reset[12])
+    if (axi_reset[16])
       s_axi_rresp <= OKAY;
     else
       s_axi_rresp <= response_error ? SLVERR : OKAY;

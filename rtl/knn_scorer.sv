@@ -46,13 +46,13 @@ module knn_scorer #(
   // RESETS
 
   logic        core_released;
-  logic        core_in_reset;
+  logic [1:0]  core_in_reset;           // 0 register port, 1 input stage and threshold
   logic [10:0] core_reset;              // 0-4 input stage, 5 lanes 0-3, 6 lanes 4-7, 7 sorter, 8-10 threshold
   logic        axi_released;
   logic [4:0]  axi_in_reset;            // 0 port control and input stage, 1-4 segment write data
-  logic [12:0] axi_reset;               // 0-7 segment registers, 8-11 read data, 12 port control
+  logic [16:0] axi_reset;               // 0-7 segment registers, 8-15 read data nibbles, 16 port control
 
-  knn_reset_sync #(.DEPTH(3), .COPIES(11), .INDICATOR_COPIES(1)) u_core_reset (
+  knn_reset_sync #(.DEPTH(3), .COPIES(11), .INDICATOR_COPIES(2)) u_core_reset (
     .clk(clk),
     .reset_n(rst_n),
     .released(core_released),
@@ -60,7 +60,7 @@ module knn_scorer #(
     .logic_reset(core_reset)
   );
 
-  knn_reset_sync #(.DEPTH(2), .COPIES(13), .INDICATOR_COPIES(5)) u_axi_reset (
+  knn_reset_sync #(.DEPTH(2), .COPIES(17), .INDICATOR_COPIES(5)) u_axi_reset (
     .clk(aclk),
     .reset_n(s_axi_aresetn),
     .released(axi_released),
@@ -100,7 +100,7 @@ module knn_scorer #(
     .clk(clk),
     .core_reset(core_reset[4:0]),
     .core_released(core_released),
-    .core_in_reset(core_in_reset),
+    .core_in_reset(core_in_reset[1]),
     .axi_in_reset(axi_in_reset[0]),
     .scan_en(scan_en),
     .pix_valid(pix_valid),
@@ -185,7 +185,7 @@ module knn_scorer #(
 
   logic [3:0][18:0] smallest;
   logic             sorted_valid;
-  logic [2:0]       sorted_first;
+  logic [4:0]       sorted_first;
   logic             sorted_last;
   logic [7:0][18:0] candidate;
   logic [7:0][3:0]  candidate_rank;
@@ -224,7 +224,7 @@ module knn_scorer #(
     .clk(clk),
     .core_reset(core_reset[10:8]),
     .scan_en(scan_en),
-    .core_in_reset(core_in_reset),
+    .core_in_reset(core_in_reset[1]),
     .lookup_load(lookup_load),
     .lookup_segment(lookup_segment),
     .config_k_minus_1(config_k_minus_1),
@@ -245,7 +245,7 @@ module knn_scorer #(
     .aclk(aclk),
     .axi_reset(axi_reset),
     .axi_in_reset(axi_in_reset),
-    .core_in_reset(core_in_reset),
+    .core_in_reset(core_in_reset[0]),
     .scan_en(scan_en),
     .axi_released(axi_released),
     .s_axi_awvalid(s_axi_awvalid),

@@ -11,7 +11,7 @@ module knn_sorter #(
   input  logic                   in_last,
   output logic [3:0][18:0]       smallest,
   output logic                   out_valid,
-  output logic [2:0]             out_first,     // copies for the merge's ranks
+  output logic [4:0]             out_first,     // copies for the merge's ranks
   output logic                   out_last
 );
 
@@ -131,7 +131,7 @@ module knn_sorter #(
       out_last <= 1'b0;
     end else begin
       out_valid <= candidate_valid;
-      out_first <= {3{candidate_first}};
+      out_first <= {5{candidate_first}};
       out_last <= candidate_last;
     end
   end
