@@ -14,11 +14,9 @@ read_constraints
 set report_stage 7_eco_before
 source [file join [file dirname [info script]] reports.tcl]
 
-# CLOCK TREE
-
-# The routed tree is evened out once more before the repair. This took the routed skew at the registers from 11 to
-# 15 ps down to about 10, and a round that gains nothing is undone.
-tool_step routed_clock_tree
+# The routed clock tree is not evened out again here. Judged by the skew at the registers, that step gained nothing
+# on two of three placements and under 2.2 ps at SS on the third, where it lost up to 1.2 ps at TT and FF and 3 ps of
+# setup slack, and it resized and rerouted up to 343 clock cells and connections.
 
 # REPAIR
 

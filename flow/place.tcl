@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] open.tcl]
 # A wire-length placement gives the locations that the scan chains are stitched by.
 global_placement -density $place_density
 source [file join [file dirname [info script]] spare_cells.tcl]
-source [file join [file dirname [info script]] revision_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # TIMING-DRIVEN GLOBAL PLACEMENT
@@ -24,6 +23,8 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+source [file join [file dirname [info script]] revision_cells.tcl]
 
 # SCAN ENABLE AND PORT BUFFERS
 

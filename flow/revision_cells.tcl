@@ -1,8 +1,8 @@
 # REVISION TIE CELLS
 
-# Each revision bit has a high and a low tie cell, and one of them drives the read data logic. The pair is placed
-# FIRM side by side beside the bit's read data register before the timing-driven placement, which then draws the
-# gate that reads the bit in between. Another value takes only a short reroute of the bit's net to the other cell.
+# Each revision bit has a high and a low tie cell, and one of them drives the gate of the read data logic that reads
+# the bit. Once the timing-driven placement has placed that gate, the pair is placed FIRM side by side beside it.
+# Another value then takes only a short reroute of the bit's net to the other cell of the pair.
 set revision_pairs {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
@@ -33,20 +33,18 @@ dict for {bit pair} [lsort -stride 2 -integer -index 0 $revision_pairs] {
     error "revision bit $bit is read from [expr {[llength $driven] / 2}] tie cells, not one"
   }
   lassign $driven side net
-  set register ""
-  foreach inst [$block getInsts] {
-    if {[regexp "^u_regport\\.g_read_data\\\[0\\\]\\.data\\\[$bit\\\]" [string map {\\ ""} [$inst getName]]]} {
-      set register $inst
-    }
+  set readers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend readers [$iterm getInst] }
   }
-  if {$register eq ""} {
-    error "no read data register for revision bit $bit"
-  }
-  lassign [$register getLocation] x y
+  set xs [lmap inst $readers { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $readers { lindex [$inst getLocation] 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   place_row [list [dict get $pair high] [dict get $pair low]] $x $y
   foreach inst [dict values $pair] { $inst setDoNotTouch 1 }
   $net setDoNotTouch 1
   lassign [[dict get $pair high] getLocation] px py
   puts [format "Revision: bit %d from the %s tie cell, pair at (%.3f, %.3f) beside %s" $bit $side \
-    [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] [string map {\\ ""} [$register getName]]]
+    [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] [join [lmap inst $readers { $inst getName }] ", "]]
 }

@@ -198,7 +198,8 @@ dict for {name insts} $region_cells {
       incr created
     }
   }
-  puts [format "Spare cells: region %-8s %d groups, %d flops on %s" $name $count [llength $clocks] \
+  puts [format "Spare cells: region %-8s %5d cells, %d groups, %d flops on %s" $name [llength $insts] $count \
+    [llength $clocks] \
     [expr {[llength $clocks] ? [join [lsort -unique $clocks] ,] : "no clock"}]]
 }
 close $spare_file

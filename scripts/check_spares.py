@@ -14,7 +14,7 @@ from check_layout import LEF_FILES, connectivity  # noqa: E402
 
 MIN_FLOPS = {"clk": 4, "aclk": 2}
 REVISION_BITS = 8
-REVISION_REACH_UM = 5.0              # gap between the pair and its register, edge to edge
+REVISION_REACH_UM = 5.0              # gap between the pair and the gate that reads the bit, edge to edge
 TOLERANCE_UM = 0.0005
 MAX_DEPTH = 64
 SPARE_NAME = re.compile(r"^spare_([a-z]+\d*)_(\d+)_([a-z0-9]+)$")
@@ -315,18 +315,12 @@ def check_flops(report, layout, groups, wanted):
 # REVISION TIE CELLS
 
 def check_revision(report, layout):
-    registers = {}
-    for name in layout.components:
-        match = re.match(r"^u_regport\.g_read_data\[0\]\.data\[(\d+)\]", name)
-        if match:
-            registers[int(match.group(1))] = name
-
     for bit in range(REVISION_BITS):
         high = f"u_regport.u_revision.g_bit[{bit}].u_high"
         low = f"u_regport.u_revision.g_bit[{bit}].u_low"
         present = [name for name in (high, low) if name in layout.components]
-        if len(present) != 2 or bit not in registers:
-            report.check(f"revision.bit{bit}", False, f"tie cells found: {present}, register: {registers.get(bit)}")
+        if len(present) != 2:
+            report.check(f"revision.bit{bit}", False, f"tie cells found: {present}")
             continue
         faults = []
         if not TIE_HIGH.match(layout.master(high)) or not TIE_LOW.match(layout.master(low)):
@@ -335,9 +329,11 @@ def check_revision(report, layout):
         if unfixed:
             faults.append(f"{listed(unfixed)} not FIXED")
 
-        loaded = [side for side, name, pin in (("high", high, "H"), ("low", low, "L")) if layout.loads(name, pin)[1]]
-        if len(loaded) != 1:
-            faults.append(f"{len(loaded)} of the pair loaded")
+        loaded = [(side, layout.loads(name, pin)[1]) for side, name, pin in (("high", high, "H"), ("low", low, "L"))
+                  if layout.loads(name, pin)[1]]
+        readers = [inst for _, sinks in loaded for inst, _ in sinks if inst != "PIN"]
+        if len(loaded) != 1 or not readers:
+            faults.append(f"{len(loaded)} of the pair loaded, {len(readers)} gates read the bit")
 
         boxes = sorted([layout.box(high), layout.box(low)])
         same_row = abs(boxes[0][1] - boxes[1][1]) <= TOLERANCE_UM
@@ -346,13 +342,13 @@ def check_revision(report, layout):
             faults.append(f"pair apart, at ({boxes[0][0]:.3f}, {boxes[0][1]:.3f}) and "
                           f"({boxes[1][0]:.3f}, {boxes[1][1]:.3f})")
         pair = (boxes[0][0], min(boxes[0][1], boxes[1][1]), boxes[1][2], max(boxes[0][3], boxes[1][3]))
-        distance = gap(pair, layout.box(registers[bit]))
+        distance = max((gap(pair, layout.box(reader)) for reader in readers), default=0.0)
         if distance > REVISION_REACH_UM:
-            faults.append(f"{distance:.2f} um from {registers[bit]} (limit {REVISION_REACH_UM})")
+            faults.append(f"{distance:.2f} um from the gate that reads it (limit {REVISION_REACH_UM})")
         report.check(f"revision.bit{bit}", not faults,
                      "; ".join(faults) if faults else
-                     f"{loaded[0]} cell loaded, pair at ({pair[0]:.3f}, {pair[1]:.3f}), {distance:.2f} um from "
-                     f"{registers[bit]}")
+                     f"{loaded[0][0]} cell loaded, pair at ({pair[0]:.3f}, {pair[1]:.3f}), {distance:.2f} um from "
+                     f"{listed(readers)}")
 
 
 # TABLE
