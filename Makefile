@@ -55,7 +55,7 @@ signoff-early: $(PNR_DIR)/4_place.odb
 
 # Each step runs even when one before it failed, and the last line counts them.
 CI_STEPS := model signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
-  check-floorplan-damaged
+  check-floorplan-damaged check-spares-placed
 
 ci:
 	@passed=0; failed=0; \

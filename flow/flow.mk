@@ -11,7 +11,7 @@ PNR_VERSION  = $(shell $(PNR) --version)
 KLAYOUT     ?= klayout
 
 .PHONY: floorplan place cts route eco finish picture check-floorplan check-floorplan-damaged check-place-damaged check-layout \
-  check-layout-timing check-layout-damaged check-spares check-spares-damaged
+  check-layout-timing check-layout-damaged check-spares check-spares-placed check-spares-damaged
 
 floorplan: $(PNR_DIR)/3_scan_swap.odb
 place: $(PNR_DIR)/4_place.odb
@@ -159,6 +159,10 @@ check-spares: $(PNR_DIR)/final.odb
 	@mkdir -p $(LAYOUT_CHECKS)
 	$(PYTHON) scripts/check_spares.py --routed $(PNR_DIR)/final.def --spares $(PNR_DIR)/spare_cells.csv \
 	  --report $(LAYOUT_CHECKS)/spares.rpt
+
+# The spares are FIRM from the placement on, so continuous integration holds the placed layout to the same check.
+check-spares-placed: $(PNR_DIR)/4_place.odb
+	$(PYTHON) scripts/check_spares.py --routed $(PNR_DIR)/4_place.def --spares $(PNR_DIR)/spare_cells.csv
 
 check-spares-damaged: $(PNR_DIR)/final.odb
 	$(PYTHON) tests/check_spares_damaged.py --routed $(PNR_DIR)/final.def --spares $(PNR_DIR)/spare_cells.csv

@@ -378,7 +378,7 @@ def region_table(layout, groups, regions):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--routed", required=True, help="DEF of the routed layout")
+    parser.add_argument("--routed", required=True, help="DEF of the placed or routed layout")
     parser.add_argument("--spares", required=True, help="spare cell list of the layout flow (csv)")
     parser.add_argument("--report", help="file for the table of spares by region")
     args = parser.parse_args()
