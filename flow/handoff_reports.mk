@@ -11,10 +11,11 @@ REPORT_PYTHON  := $(REPORT_WRITER) scripts/check_layout.py scripts/check_floorpl
 REPORT_TIMING  := $(PNR_DIR)/final.v $(PNR_DIR)/final.spef scripts/handoff_timing.tcl flow/settings.tcl \
                   flow/stage_slack.tcl
 REPORT_SOURCES  = --netlist $(PNR_DIR)/final.v --spef $(PNR_DIR)/final.spef
+SCAN_PORT_LOGS := $(VIEWS_DIR)/run/scan_ports_SS.log $(VIEWS_DIR)/run/scan_ports_FF.log
 
 .PHONY: views-reports check-reports-damaged
 
-views-reports: $(REPORT_FILES)
+views-reports: $(REPORT_FILES) $(SCAN_PORT_LOGS)
 	$(PYTHON) $(REPORT_WRITER) check --views $(VIEWS_DIR)
 
 # TIMING SESSIONS
@@ -45,6 +46,26 @@ $(VIEWS_DIR)/knn_scorer_margins.rpt: $(REPORTS_RUN)/SS_func.tsv $(REPORTS_RUN)/F
 $(VIEWS_DIR)/knn_scorer_fanout.rpt: $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.csv flow/settings.tcl $(REPORT_PYTHON)
 	@mkdir -p $(@D)
 	$(PYTHON) $(REPORT_WRITER) fanout --routed $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.csv --out $@
+
+# SCAN PORT TIMING
+
+# OpenSTA times the delivered netlist, parasitics and shift constraints, one corner a session. Each log begins with
+# the digests of those three files, so that the views check can tell a log that is not of the views beside it.
+SCAN_PORT_INPUTS := knn_scorer.v knn_scorer.spef knn_scorer_shift.sdc
+
+$(VIEWS_DIR)/run/scan_ports_%.log: $(addprefix $(VIEWS_DIR)/,$(SCAN_PORT_INPUTS)) scripts/scan_port_timing.tcl \
+  flow/settings.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	cd $(VIEWS_DIR) && sha256sum $(SCAN_PORT_INPUTS) > run/scan_ports_$*.partial
+	VIEWS_NETLIST=$(VIEWS_DIR)/knn_scorer.v VIEWS_SPEF=$(VIEWS_DIR)/knn_scorer.spef VIEWS_SDC=$(VIEWS_DIR)/knn_scorer_shift.sdc \
+	  CORNER=$* sta -no_init -no_splash -threads 1 -exit scripts/scan_port_timing.tcl >> $(@D)/scan_ports_$*.partial 2>&1 \
+	  || { grep "^FAIL\|^Error" $(@D)/scan_ports_$*.partial; exit 1; }
+	@grep "^PASS scan_ports" $(@D)/scan_ports_$*.partial
+	@mv $(@D)/scan_ports_$*.partial $@
+
+# The views check reads the scan port logs.
+check-views-damaged: $(SCAN_PORT_LOGS)
 
 # DAMAGED INPUTS
 

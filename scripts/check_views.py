@@ -2,6 +2,7 @@
 """Hold the hand-off views to the routed layout and to each other."""
 
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -14,12 +15,26 @@ REFERENCE_LOAD_FF = 5.0                    # the output load of the constraints
 POWER_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 READBACK_LIMIT_PS = 0.05
 
-# Files and check names of each mode. The functional ones keep their names without the mode.
+# Files and check names of each mode, and the case analysis on scan ports that its constraints hold. The functional
+# ones keep their names without the mode.
 MODES = {
-    "func": {"library": "knn_scorer_{corner}", "sdc": "knn_scorer.sdc", "checks": "", "scan_enable": "0"},
+    "func": {"library": "knn_scorer_{corner}", "sdc": "knn_scorer.sdc", "checks": "",
+             "cases": {"scan_en": "0", "scan_in[*]": "0"}},
     "shift": {"library": "knn_scorer_shift_{corner}", "sdc": "knn_scorer_shift.sdc", "checks": ".shift",
-              "scan_enable": "1"},
+              "cases": {}},
 }
+
+# Clocks of the scan ports' setup and hold arcs in the shift models. Chains 0 to 6 and the lanes' clock gates are
+# on clk, chain 7 and the register port's gates on aclk, and scan_en reaches them all.
+SCAN_ARCS = {"scan_en": ("clk", "aclk"), **{f"scan_in[{bit}]": ("clk",) for bit in range(7)}, "scan_in[7]": ("aclk",)}
+CHECK_TYPES = ("setup_rising", "hold_rising")
+
+# The scan port timing logs: each begins with the digests of the views that it timed, and has a setup and a hold
+# row for each port.
+SCAN_PORT_CORNERS = ("SS", "FF")
+SCAN_PORT_INPUTS = ("knn_scorer.v", "knn_scorer.spef", "knn_scorer_shift.sdc")
+SCAN_PORTS = tuple(f"scan_in[{bit}]" for bit in range(8)) + tuple(f"scan_out[{bit}]" for bit in range(8)) + (
+    "scan_en",)
 FILES = ("knn_scorer.lef", "knn_scorer.v", "knn_scorer.spef", "knn_scorer.gds") + tuple(
     name for mode in MODES.values()
     for name in [mode["sdc"]] + [mode["library"].format(corner=corner) + ".lib" for corner in CORNERS])
@@ -354,6 +369,66 @@ def check_corner(report, mode, corner, model):
     report.check(f"{label}.mode", comment == f"mode {mode}", f"comment '{comment}' (expected 'mode {mode}')")
 
 
+def check_scan_arcs(report, mode, corner, model):
+    """Shift models time scan_en and scan_in against their clocks; functional models have no arc at them, since
+    their constraints hold both."""
+    label = f"lib{MODES[mode]['checks']}.{corner}.scan_arcs"
+    found = {}
+    for name in SCAN_ARCS:
+        pin = model["pins"].get(name)
+        if pin is None:
+            raise CheckError(f"{label}: no pin {name}")
+        for timing in pin.find("timing"):
+            tables = [table for kind in ("rise_constraint", "fall_constraint") for table in timing.find(kind)]
+            found.setdefault(name, set()).add((timing.attributes.get("related_pin"),
+                                               timing.attributes.get("timing_type"), bool(tables)))
+    if mode == "func":
+        extra = {name: sorted(f"{kind} to {clock}" for clock, kind, _ in arcs) for name, arcs in found.items()}
+        report.check(label, not found, f"{len(found)} scan ports with arcs {dict(list(extra.items())[:3])} (expected "
+                     "none, scan_en and scan_in are held)")
+        return
+    missing = [f"{name} {kind} to {clock}" for name, clocks in SCAN_ARCS.items() for clock in clocks
+               for kind in CHECK_TYPES if (clock, kind, True) not in found.get(name, set())]
+    extra = [f"{name} {kind} to {clock}" for name, arcs in found.items() for clock, kind, _ in arcs
+             if clock not in SCAN_ARCS[name] or kind not in CHECK_TYPES]
+    report.check(label, not missing and not extra,
+                 f"setup and hold of scan_en to {' and '.join(SCAN_ARCS['scan_en'])} and of scan_in to its chain's "
+                 f"clock: missing {missing[:4]}, unexpected {extra[:4]}")
+
+
+def check_scan_ports(report, views):
+    """Every scan port has a timed setup and hold path in OpenSTA with the integrator's shift constraints, in logs
+    of the views beside them."""
+    digests = {}
+    for name in SCAN_PORT_INPUTS:
+        with open(os.path.join(views, name), "rb") as handle:
+            digests[name] = hashlib.sha256(handle.read()).hexdigest()
+    for corner in SCAN_PORT_CORNERS:
+        label = f"sdc.shift.scan_ports.{corner}"
+        path = os.path.join(views, "run", f"scan_ports_{corner}.log")
+        if not os.path.isfile(path):
+            report.check(label, False, f"no log {path}")
+            continue
+        with open(path) as handle:
+            text = handle.read()
+        logged = dict((name, digest) for digest, name in re.findall(r"^([0-9a-f]{64})  (\S+)$", text, re.M))
+        stale = [name for name in SCAN_PORT_INPUTS if logged.get(name) != digests[name]]
+        rows = re.findall(r"^Scan port (\S+)\s+(setup|hold)\s+(timed|unconstrained|no path)\s+(\S+) ps", text, re.M)
+        states = {(name, kind): (state, value) for name, kind, state, value in rows}
+        untimed = [f"{name} {kind}" for name in SCAN_PORTS for kind in ("setup", "hold")
+                   if states.get((name, kind), ("missing",))[0] != "timed"]
+        verdict = re.search(rf"^(PASS|FAIL) scan_ports\.{corner}: .*$", text, re.M)
+        timed = [float(value) for (name, kind), (state, value) in states.items() if state == "timed"]
+        worst = {kind: min((float(value) for (name, check), (state, value) in states.items()
+                            if check == kind and state == "timed"), default=float("nan")) for kind in ("setup", "hold")}
+        report.check(label, not stale and not untimed and len(rows) == 2 * len(SCAN_PORTS) and verdict is not None
+                     and verdict.group(1) == "PASS",
+                     f"{len(timed)} of {2 * len(SCAN_PORTS)} setup and hold paths timed, worst setup "
+                     f"{worst['setup']:.1f} ps, worst hold {worst['hold']:.1f} ps; untimed {untimed[:6]}"
+                     + (f", log not of these views: {stale}" if stale else "")
+                     + ("" if verdict else ", no verdict line"))
+
+
 def check_constraints(report, views, mode):
     label = f"sdc{MODES[mode]['checks']}"
     with open(os.path.join(views, MODES[mode]["sdc"])) as handle:
@@ -365,9 +440,16 @@ def check_constraints(report, views, mode):
                  f"{references} reference pins named, {len(leftovers)} lines that need the helper "
                  f"{[line[:60] for line in leftovers[:2]]}")
 
-    values = re.findall(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?scan_en\}?\]", constraints, re.M)
-    expected = MODES[mode]["scan_enable"]
-    report.check(f"{label}.mode", values == [expected], f"scan_en held at {values} (expected ['{expected}'])")
+    # Case analysis on the scan ports, and on any SE pin, which once stood in for scan_en
+    held = {}
+    for value, target in re.findall(r"^set_case_analysis\s+(\S+)\s+\[get_(?:ports|pins)\s+(.*?)\]\s*$", constraints,
+                                    re.M):
+        for name in target.strip("{} ").split():
+            if name.startswith("scan_") or name.endswith("/SE"):
+                held.setdefault(name, []).append(value)
+    held = {name: values[0] if len(values) == 1 else values for name, values in held.items()}
+    expected = MODES[mode]["cases"]
+    report.check(f"{label}.mode", held == expected, f"scan ports held {held} (expected {expected})")
 
     # The views script reads the copy back as a mode of its own and logs its slack beside the committed
     # constraints' at each corner.
@@ -440,9 +522,13 @@ def main():
                          f"{len(outputs)} outputs with clock arcs at every corner, {len(unordered)} not slower at SS "
                          f"than TT than FF {unordered[:3]}, {len(uneven)} with arcs at some corners only {uneven[:3]}")
 
+        for (mode, corner), model in models.items():
+            check_scan_arcs(report, mode, corner, model)
+
         # INTEGRATOR CONSTRAINTS
         for mode in MODES:
             check_constraints(report, args.views, mode)
+        check_scan_ports(report, args.views)
 
         # FIGURES
         print(f"NOTE abstract: {lef_width} by {lef_height} um, {len(lef['pins'])} signal pins and "
@@ -455,6 +541,7 @@ def main():
                 "scan_in setup": bus_worst(model, "scan_in", "setup_rising", ("rise_constraint", "fall_constraint")),
                 "scan_in hold": bus_worst(model, "scan_in", "hold_rising", ("rise_constraint", "fall_constraint")),
                 "scan_en setup": worst(model, "scan_en", "setup_rising", ("rise_constraint", "fall_constraint")),
+                "scan_en hold": worst(model, "scan_en", "hold_rising", ("rise_constraint", "fall_constraint")),
                 "clk to scan_out": bus_worst(model, "scan_out", "rising_edge", ("cell_rise", "cell_fall")),
                 "clk insertion": worst(model, "clk", "max_clock_tree_path", ("cell_rise", "cell_fall")),
             }

@@ -2,6 +2,7 @@
 """Feed the views check damaged copies of the hand-off views: each damage must make its own check fail."""
 
 import argparse
+import hashlib
 import os
 import re
 import shutil
@@ -12,6 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECK_VIEWS = ROOT / "scripts" / "check_views.py"
+SCAN_PORT_TIMING = ROOT / "scripts" / "scan_port_timing.tcl"
+SCAN_PORT_INPUTS = ("knn_scorer.v", "knn_scorer.spef", "knn_scorer_shift.sdc")
 LARGE_FILES = ("knn_scorer.spef", "knn_scorer.gds")
 ROUTED_LINK = "routed.def"
 
@@ -161,10 +164,96 @@ def shift_sdc_unresolved(views):
 def shift_sdc_functional(views):
     """The integrator's shift constraints hold scan_en at 0, as functional mode does."""
     path = views / "knn_scorer_shift.sdc"
-    text, count = re.subn(r"^set_case_analysis 1 (\[get_ports scan_en\])$", r"set_case_analysis 0 \1", path.read_text(),
-                          count=1, flags=re.M)
+    text, count = re.subn(r"^(# MODE\n)", r"\1\nset_case_analysis 0 [get_ports scan_en]\n", path.read_text(), count=1,
+                          flags=re.M)
     path.write_text(text)
     return count == 1, "sdc.shift.mode"
+
+
+def func_sdc_scan_in_free(views):
+    """The integrator's functional constraints leave scan_in free."""
+    path = views / "knn_scorer.sdc"
+    text, count = re.subn(r"^set_case_analysis 0 \[get_ports \{scan_in\[\*\]\}\]\n", "", path.read_text(), flags=re.M)
+    path.write_text(text)
+    return count == 1, "sdc.mode"
+
+
+def time_scan_ports(views, corner):
+    """Time the scan ports of the copied views in OpenSTA, as the views' make rule does, into the copy's log."""
+    log = views / "run" / f"scan_ports_{corner}.log"
+    lines = []
+    for name in SCAN_PORT_INPUTS:
+        lines.append(f"{hashlib.sha256((views / name).read_bytes()).hexdigest()}  {name}\n")
+    environment = dict(os.environ, VIEWS_NETLIST=str(views / "knn_scorer.v"), VIEWS_SPEF=str(views / "knn_scorer.spef"),
+                       VIEWS_SDC=str(views / "knn_scorer_shift.sdc"), CORNER=corner)
+    result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCAN_PORT_TIMING)],
+                            env=environment, capture_output=True, text=True, cwd=ROOT)
+    log.write_text("".join(lines) + result.stdout + result.stderr)
+    return result.returncode
+
+
+def shift_sdc_scan_enable_held(views):
+    """The integrator's shift constraints hold scan_en at 1 again, as before, and OpenSTA then passes no clock
+    through the gates."""
+    path = views / "knn_scorer_shift.sdc"
+    text, count = re.subn(r"^(# MODE\n)", r"\1\nset_case_analysis 1 [get_ports scan_en]\n", path.read_text(), count=1,
+                          flags=re.M)
+    path.write_text(text)
+    status = time_scan_ports(views, "SS")
+    return count == 1 and status != 0, "sdc.shift.scan_ports.SS", r"untimed \['scan_in\[0\] setup"
+
+
+def scan_port_log_stale(views):
+    """The shift constraints changed after the scan ports were timed."""
+    path = views / "knn_scorer_shift.sdc"
+    path.write_text(path.read_text() + "\nset_load 6 [get_ports {scan_out[*]}]\n")
+    return True, "sdc.shift.scan_ports.FF", "log not of these views"
+
+
+def pin_group(text, name):
+    """Span of a pin group of a model."""
+    match = re.search(rf'^    pin\("{re.escape(name)}"\) \{{\n.*?^    \}}\n', text, re.M | re.S)
+    return match.span() if match else None
+
+
+def without_arcs(text, name, clock=None):
+    """The model with the pin's timing groups taken out, or those to one clock."""
+    span = pin_group(text, name)
+    if span is None:
+        return text, 0
+    group = text[span[0]:span[1]]
+    arcs = re.compile(r'^      timing\(\) \{\n        related_pin : "(\w+)";.*?^      \}\n', re.M | re.S)
+    count = sum(1 for match in arcs.finditer(group) if clock in (None, match.group(1)))
+    group = arcs.sub(lambda match: "" if clock in (None, match.group(1)) else match.group(0), group)
+    return text[:span[0]] + group + text[span[1]:], count
+
+
+def shift_liberty_scan_enable_gone(views):
+    """The shift SS model has no arc at scan_en, as when shift mode held it."""
+    path = views / "knn_scorer_shift_SS.lib"
+    text, count = without_arcs(path.read_text(), "scan_en")
+    path.write_text(text)
+    return count == 4, "lib.shift.SS.scan_arcs"
+
+
+def shift_liberty_scan_enable_aclk_gone(views):
+    """The shift FF model times scan_en against clk alone."""
+    path = views / "knn_scorer_shift_FF.lib"
+    text, count = without_arcs(path.read_text(), "scan_en", "aclk")
+    path.write_text(text)
+    return count == 2, "lib.shift.FF.scan_arcs"
+
+
+def func_liberty_scan_in_arcs(views):
+    """The functional TT model asks for setup and hold at scan_in[0], as before scan_in was held."""
+    shift = (views / "knn_scorer_shift_TT.lib").read_text()
+    path = views / "knn_scorer_TT.lib"
+    text = path.read_text()
+    source, target = pin_group(shift, "scan_in[0]"), pin_group(text, "scan_in[0]")
+    if source is None or target is None or "timing()" not in shift[source[0]:source[1]]:
+        return False, "lib.TT.scan_arcs"
+    path.write_text(text[:target[0]] + shift[source[0]:source[1]] + text[target[1]:])
+    return True, "lib.TT.scan_arcs"
 
 
 def shift_readback_differs(views):
@@ -188,7 +277,9 @@ def shift_readback_missing(views):
 DAMAGES = [lef_pin_gone, lef_size, netlist_port_added, liberty_direction, liberty_conditions, liberty_slow_as_fast,
            liberty_truncated, sdc_unresolved, routed_pin_gone, shift_liberty_direction, shift_liberty_conditions,
            shift_liberty_from_func, shift_liberty_slow_as_fast, shift_liberty_truncated, shift_sdc_unresolved,
-           shift_sdc_functional, shift_readback_differs, shift_readback_missing]
+           shift_sdc_functional, func_sdc_scan_in_free, shift_readback_differs, shift_readback_missing,
+           shift_liberty_scan_enable_gone, shift_liberty_scan_enable_aclk_gone, func_liberty_scan_in_arcs,
+           scan_port_log_stale, shift_sdc_scan_enable_held]
 
 
 # RUNS
@@ -234,13 +325,16 @@ def main():
         for damage in DAMAGES:
             views = Path(scratch) / damage.__name__
             copy_views(Path(args.views), views, args.routed)
-            applied, check = damage(views)
+            # A damage may also name what the failing check must say, where another cause could fail it too.
+            applied, check, *reason = damage(views)
             if not applied:
                 expect(f"damaged.{damage.__name__}", False, "the damage found nothing to change")
                 continue
             code, found = run_check(views, views / ROUTED_LINK)
             state, detail = found.get(check, ("missing", ""))
-            expect(f"damaged.{damage.__name__}", code != 0 and state == "FAIL", f"{check} {state}: {detail[:140]}")
+            said = not reason or re.search(reason[0], detail) is not None
+            expect(f"damaged.{damage.__name__}", code != 0 and state == "FAIL" and said,
+                   f"{check} {state}: {detail[:140]}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
