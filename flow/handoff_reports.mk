@@ -1,11 +1,12 @@
 # HAND-OFF REPORTS
 
-# The per-stage slack, flop fanout and release margin reports beside the hand-off views. OpenSTA times the final
-# netlist with its extracted parasitics in one session for each corner and mode (SS func, FF func, FF shift), each
-# on one thread, and the reports are written from those figures and from the routed DEF.
+# The per-stage slack, flop fanout, release margin and scan enable tree reports beside the hand-off views. OpenSTA
+# times the final netlist with its extracted parasitics in one session for each corner and mode (SS func, FF func,
+# FF shift, and SS and FF for the scan enable tree), each on one thread, and the reports are written from those
+# figures and from the routed DEF.
 VIEWS_DIR      ?= build/views
 REPORTS_RUN    := $(VIEWS_DIR)/run_reports
-REPORT_FILES   := $(addprefix $(VIEWS_DIR)/knn_scorer_,stage_slack.rpt fanout.rpt margins.rpt)
+REPORT_FILES   := $(addprefix $(VIEWS_DIR)/knn_scorer_,stage_slack.rpt fanout.rpt margins.rpt scan_enable.rpt)
 REPORT_WRITER  := scripts/handoff_reports.py
 REPORT_PYTHON  := $(REPORT_WRITER) scripts/check_layout.py scripts/check_floorplan.py
 REPORT_TIMING  := $(PNR_DIR)/final.v $(PNR_DIR)/final.spef scripts/handoff_timing.tcl flow/settings.tcl \
@@ -32,6 +33,16 @@ $(REPORTS_RUN)/%.tsv: $(REPORT_TIMING) $(FUNC_SDC) $(SHIFT_SDC)
 	  || { grep -v "^Warning" $(@D)/$*.log | tail -n 20; exit 1; }
 	@test -s $@
 
+# The scan enable tree at SS and FF, timed without the port drivers as the models are
+$(REPORTS_RUN)/scan_enable_%.tsv: $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(VIEW_SHIFT_SDC) scripts/scan_enable_timing.tcl \
+  flow/settings.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_SPEF=$(PNR_DIR)/final.spef SDC_FILE=$(VIEW_SHIFT_SDC) CORNER=$* \
+	  REPORT_DIR=$(@D) sta -no_init -no_splash -threads 1 -exit scripts/scan_enable_timing.tcl > $(@D)/scan_enable_$*.log 2>&1 \
+	  || { grep -v "^Warning" $(@D)/scan_enable_$*.log | tail -n 20; exit 1; }
+	@test -s $@
+
 # REPORTS
 
 $(VIEWS_DIR)/knn_scorer_stage_slack.rpt: $(REPORTS_RUN)/SS_func.tsv $(REPORTS_RUN)/FF_func.tsv $(REPORT_PYTHON)
@@ -46,6 +57,11 @@ $(VIEWS_DIR)/knn_scorer_margins.rpt: $(REPORTS_RUN)/SS_func.tsv $(REPORTS_RUN)/F
 $(VIEWS_DIR)/knn_scorer_fanout.rpt: $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.csv flow/settings.tcl $(REPORT_PYTHON)
 	@mkdir -p $(@D)
 	$(PYTHON) $(REPORT_WRITER) fanout --routed $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.csv --out $@
+
+$(VIEWS_DIR)/knn_scorer_scan_enable.rpt: $(REPORTS_RUN)/scan_enable_SS.tsv $(REPORTS_RUN)/scan_enable_FF.tsv \
+  $(REPORT_PYTHON)
+	$(PYTHON) $(REPORT_WRITER) scan-enable --slow $(REPORTS_RUN)/scan_enable_SS.tsv --fast $(REPORTS_RUN)/scan_enable_FF.tsv \
+	  $(REPORT_SOURCES) --sdc $(SHIFT_SDC) --out $@
 
 # SCAN PORT TIMING
 
@@ -70,7 +86,11 @@ check-views-damaged: $(SCAN_PORT_LOGS)
 # DAMAGED INPUTS
 
 # The report checks must fail on a flop driving 30 loads, on a register copy off the scan chains, on constraints
-# that slow one lane past the stage balance limit, on a report without a section and on a cut path report.
+# that slow one lane past the stage balance limit, on a report without a section and on a cut path report. The
+# scan enable report must fail on a scan flop whose SE is tied off the tree, and on a cut session.
 check-reports-damaged: $(REPORT_FILES)
+	@status=0; \
 	$(PYTHON) tests/check_reports_damaged.py --views $(VIEWS_DIR) --run $(REPORTS_RUN) --routed $(PNR_DIR)/final.def \
-	  --chains $(PNR_DIR)/scan_chains.csv $(REPORT_SOURCES) --sdc $(FUNC_SDC)
+	  --chains $(PNR_DIR)/scan_chains.csv $(REPORT_SOURCES) --sdc $(FUNC_SDC) || status=1; \
+	$(PYTHON) tests/check_scan_enable_damaged.py --run $(REPORTS_RUN) $(REPORT_SOURCES) --sdc $(VIEW_SHIFT_SDC) || status=1; \
+	exit $$status

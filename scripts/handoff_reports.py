@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the hand-off reports on stage slack, flop fanout and release margins, and hold each to its limit."""
+"""Write the hand-off reports on stage slack, flop fanout, release margins and the scan enable tree, and hold each to
+its limit."""
 
 import argparse
 import csv
@@ -24,6 +25,9 @@ SRAM_TITLES = {"SS": "SRAM CLOCKING (SS, func)", "FF": "SRAM CLOCKING (FF, func)
 TOP_TITLE = "MOST LOADED FLOPS"
 COPY_GROUP_TITLE = "REGISTER COPIES"
 COPY_FLOP_TITLE = "COPY FLOPS"
+SCAN_ENABLE_TITLES = {"SS": "SCAN ENABLE TREE (SS, shift)", "FF": "SCAN ENABLE TREE (FF, shift)"}
+UNREACHED_TITLE = "SE PINS OFF THE TREE"
+SCAN_ENABLE_SINKS = {"flop": "scan flops", "gate": "clock gates"}
 PATH_TITLES = {("SS", "func"): "WORST SETUP PATHS (SS, func)", ("FF", "func"): "WORST HOLD PATHS (FF, func)",
                ("FF", "shift"): "WORST HOLD PATHS (FF, shift)"}
 
@@ -576,6 +580,96 @@ def write_margins_report(args):
     write_report(args.out, out)
 
 
+# SCAN ENABLE REPORT
+
+def read_scan_enable(path):
+    """Records of one scan enable session."""
+    path = Path(path)
+    records = {"session": [], "tree": [], "port": [], "sinks": [], "unreached": []}
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] not in records:
+            raise ParseError(f"{path}:{line_number}: unknown record '{line[:60]}'")
+        records[fields[0]].append(fields[1:])
+    if len(records["session"]) != 1 or len(records["tree"]) != 1:
+        raise ParseError(f"{path}: no session or tree line")
+    corner, mode = records["session"][0]
+    sinks = {}
+    for fields in records["sinks"]:
+        if len(fields) != 8:
+            raise ParseError(f"{path}: sinks record with {len(fields)} fields, not 8")
+        kind, cells, pins, missing, earliest, first, latest, last = fields
+        sinks[kind] = {"cells": int(cells), "pins": int(pins), "missing": int(missing), "earliest": float(earliest),
+                       "first": first, "latest": float(latest), "last": last}
+    if sorted(sinks) != sorted(SCAN_ENABLE_SINKS):
+        raise ParseError(f"{path}: sinks {sorted(sinks)}, expected {sorted(SCAN_ENABLE_SINKS)}")
+    buffers, endpoints = (int(value) for value in records["tree"][0])
+    return {"path": path, "corner": corner, "mode": mode, "buffers": buffers, "endpoints": endpoints,
+            "sinks": sinks, "unreached": records["unreached"]}
+
+
+def write_scan_enable_report(args):
+    slow, fast = read_scan_enable(args.slow), read_scan_enable(args.fast)
+    if (slow["corner"], fast["corner"]) != ("SS", "FF"):
+        raise CheckError("the scan enable report takes the SS and FF sessions")
+    out = [
+        "knn_scorer scan enable tree",
+        "",
+        f"Netlist {args.netlist} with parasitics {args.spef} and constraints {args.sdc} without the port drivers, "
+        "timed by OpenSTA without derates, with a 20 ps transition at the scan_en pin.",
+        "",
+        "Arrivals (ps) count from the scan_en pin and take both edges: earliest is the least early arrival at a sink, "
+        "latest the greatest late arrival, and spread the difference. Every SE pin of the scan flops and of the "
+        "clock gates must be reached from scan_en, and nothing else.",
+    ]
+    problems = []
+    figures = []
+    for session in (slow, fast):
+        corner = session["corner"]
+        out += [
+            "",
+            SCAN_ENABLE_TITLES[corner],
+            "",
+            f"{'Sinks':<12} {'Cells':>5} {'SE pins':>7} {'Reached':>7} {'Earliest':>8} {'Latest':>7} {'Spread':>6}  "
+            "Earliest and latest SE pin",
+        ]
+        total = 0
+        for kind, label in SCAN_ENABLE_SINKS.items():
+            sink = session["sinks"][kind]
+            reached = sink["pins"] - sink["missing"]
+            total += sink["pins"]
+            if not sink["cells"] or sink["pins"] != sink["cells"]:
+                problems.append(f"{label} at {corner}: {sink['pins']} SE pins on {sink['cells']} cells")
+            if sink["missing"]:
+                problems.append(f"{sink['missing']} {label} at {corner} off the tree")
+            if reached:
+                out.append(f"{label:<12} {sink['cells']:5d} {sink['pins']:7d} {reached:7d} {sink['earliest']:8.1f} "
+                           f"{sink['latest']:7.1f} {sink['latest'] - sink['earliest']:6.1f}  "
+                           f"{sink['first']}, {sink['last']}")
+            else:
+                out.append(f"{label:<12} {sink['cells']:5d} {sink['pins']:7d} {reached:7d} {'-':>8} {'-':>7} "
+                           f"{'-':>6}")
+        reached_sinks = [sink for sink in session["sinks"].values() if sink["pins"] > sink["missing"]]
+        if reached_sinks:
+            earliest = min(sink["earliest"] for sink in reached_sinks)
+            latest = max(sink["latest"] for sink in reached_sinks)
+            out.append(f"{'all':<12} {'':>5} {total:7d} {total - sum(sink['missing'] for sink in session['sinks'].values()):7d} "
+                       f"{earliest:8.1f} {latest:7.1f} {latest - earliest:6.1f}")
+            figures.append(f"{earliest:.1f} to {latest:.1f} ps at {corner} (spread {latest - earliest:.1f})")
+        out += ["", f"{session['buffers']} buffers in the tree, {session['endpoints']} endpoints reached from scan_en."]
+        if session["endpoints"] != total:
+            problems.append(f"scan_en reaches {session['endpoints']} endpoints at {corner}, not its {total} SE pins")
+    unreached = [(session["corner"], kind, name) for session in (slow, fast) for kind, name in session["unreached"]]
+    if unreached:
+        out += ["", UNREACHED_TITLE, ""] + [f"{corner} {SCAN_ENABLE_SINKS.get(kind, kind)}: {name}"
+                                            for corner, kind, name in unreached[:TOP_FLOPS]]
+    out.append("")
+    detail = f"{slow['sinks']['flop']['pins'] + slow['sinks']['gate']['pins']} SE pins, insertion " + ", ".join(figures)
+    verdict = "FAIL" if problems else "PASS"
+    out.append(f"{verdict} scan enable tree: {detail}" + (f"; {'; '.join(problems)}" if problems else ""))
+    write_report(args.out, out)
+
+
 # REPORT FILES
 
 def write_report(path, lines):
@@ -592,6 +686,8 @@ REQUIRED = {
     "knn_scorer_fanout.rpt": ({TOP_TITLE: 20, COPY_GROUP_TITLE: len(REGISTER_COPIES), COPY_FLOP_TITLE: 1},
                               "fanout"),
     "knn_scorer_margins.rpt": ({title: WORST_PATHS for title in PATH_TITLES.values()}, "margins"),
+    "knn_scorer_scan_enable.rpt": ({title: len(SCAN_ENABLE_SINKS) for title in SCAN_ENABLE_TITLES.values()},
+                                   "scan enable tree"),
 }
 
 
@@ -600,7 +696,7 @@ def table_rows(lines, title):
     if title not in lines:
         return None
     index = lines.index(title) + 1
-    while index < len(lines) and not re.match(r"^\s*(Stage|SRAM|Rank|Register)\s", lines[index]):
+    while index < len(lines) and not re.match(r"^\s*(Stage|SRAM|Rank|Register|Sinks)\s", lines[index]):
         index += 1
     rows = 0
     for line in lines[index + 1:]:
@@ -664,6 +760,14 @@ def main():
     margins.add_argument("--sdc", action="append", required=True)
     margins.add_argument("--out", required=True)
 
+    scan_enable = commands.add_parser("scan-enable", help="the scan enable tree report")
+    scan_enable.add_argument("--slow", required=True, help="scan enable session at SS")
+    scan_enable.add_argument("--fast", required=True, help="scan enable session at FF")
+    scan_enable.add_argument("--netlist", required=True)
+    scan_enable.add_argument("--spef", required=True)
+    scan_enable.add_argument("--sdc", required=True)
+    scan_enable.add_argument("--out", required=True)
+
     check = commands.add_parser("check", help="hold the reports to their sections and verdicts")
     check.add_argument("--views", required=True)
 
@@ -671,7 +775,8 @@ def main():
     try:
         if args.command == "check":
             return check_reports(args)
-        writers = {"stage": write_stage_report, "fanout": write_fanout_report, "margins": write_margins_report}
+        writers = {"stage": write_stage_report, "fanout": write_fanout_report, "margins": write_margins_report,
+                   "scan-enable": write_scan_enable_report}
         writers[args.command](args)
     except (CheckError, OSError, ValueError) as error:
         print(f"Error: {args.command} report: {error}", file=sys.stderr)
