@@ -100,6 +100,10 @@ constraint files were made in a session with one corner loaded.
      - functional, shift
      - SS, FF
      - Per-stage slack with the SRAM clocking, flop fanout with the register copies, worst paths
+   * - ``knn_scorer_scan_enable.rpt``
+     - shift
+     - SS, FF
+     - Insertion delay and spread of the ``scan_en`` tree
 
 Timing models
 -------------
@@ -117,20 +121,66 @@ is the minimum period of ``clk`` (901, 697 and 600 ps at SS, TT and FF in run 00
 delay does not shrink with the corner, the worst register-to-register path started at an SRAM's clock in run
 008's models, so those two figures are estimates.
 
-The functional and shift models of run 008 differ by less than 0.4 ps, in the clock pins' figures only, because the scan
-flops check D and SI whatever ``scan_en`` is. The functional models therefore also ask for up to 110 ps of hold on
-``scan_in`` at SS. ``scan_en`` is held by case analysis in both modes and has no arc, so its change between shift
-and capture is timed by neither view.
+The functional models have no arc at ``scan_en`` or ``scan_in``, because the functional constraints hold both at
+0. With ``scan_en`` at 0 the scan data pins of the chains' first flops, the only pins that ``scan_in`` reaches, are
+deselected. The equivalence check of the placed netlist with the RTL, run with ``scan_en`` at 0, proves that no
+register or output depends on ``scan_in``.
+
+The shift models time ``scan_en`` as data at 100 MHz. Its setup and hold at the scan flops' SE pins and at the clock
+gates' test pins are arcs to ``clk``, and to ``aclk`` for chain 7 and the register port's gates, at SS, TT and FF.
+Each ``scan_in`` has setup and hold arcs to its chain's clock. The worst figures at 20 ps input transition, from the
+models of the layout built from commit 5dc05c1, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_en`` setup
+     - ``scan_en`` hold
+     - ``scan_in`` hold
+   * - SS
+     - 406.3 ps
+     - 85.6 ps
+     - 147.7 ps
+   * - TT
+     - 278.9 ps
+     - 67.5 ps
+     - 113.7 ps
+   * - FF
+     - 204.6 ps
+     - 60.2 ps
+     - 96.3 ps
 
 Each constraint file names the registers nearest the mean clock arrival, from which its port delays count. In
-shift mode every clock gate has its test enable ``scan_en`` held at 1. OpenSTA passes no clock edge through an
-integrated clock gate whose enable is held at 1, so with ``knn_scorer_shift.sdc`` it leaves the gated registers
-untimed, and with them the scan ports' paths: on run 009's views it timed none of the 16 paths at ``scan_in`` and
-``scan_out``. The router's timer, in which the file was read back, and the sign-off's timer propagate the clock
-through the gates. For flat shift timing in OpenSTA, hold the scan flops' SE pins at 1 in place of the ``scan_en``
-port (``set_case_analysis 1`` on the SE pins of the SDFH cells). The gates' test pins then stay free and pass the
-clock, and the tool adds gating checks from ``scan_en`` to them. On run 009's views at SS that timed all 16 scan
-port paths, with the gating checks the worst setup (+4.33 ns) and +29.1 ps the worst hold.
+``knn_scorer_shift.sdc`` ``scan_en`` is free and timed against ``clk`` with an input delay of 0 to 5 ns, so every
+clock gate passes the clock in any timer. OpenSTA times every scan port path with the file as delivered, read with
+``knn_scorer.v``, ``knn_scorer.spef`` and the kit's libraries of one corner. ``make views`` checks at SS and FF that
+each of the 16 ``scan_in`` and ``scan_out`` ports, and ``scan_en``, has a timed setup and a timed hold path. On the
+layout built from commit 5dc05c1 the worst slacks were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``scan_in``
+     - +4,766.7 ps
+     - +46.9 ps
+     - +4,863.1 ps
+     - +19.0 ps
+   * - ``scan_out``
+     - +4,650.5 ps
+     - +170.7 ps
+     - +4,820.0 ps
+     - +82.5 ps
+   * - ``scan_en``
+     - +4,276.6 ps
+     - +139.7 ps
+     - +4,607.2 ps
+     - +64.0 ps
 
 Abstract
 --------
@@ -177,3 +227,38 @@ polarity of each chain from the netlist.
    * - 7
      - ``aclk``
      - 948
+
+``scan_en`` reaches the SE pins of the 3,960 scan flops (the chains' 3,952 and eight spare flops) and the test pins
+of the 172 clock gates through a buffer tree. The table gives its insertion delay from the ``scan_en`` pin, the
+earliest and latest arrival over both edges, on the layout built from commit 5dc05c1 with extracted parasitics. The
+figures carry no derate and assume a 20 ps transition at the pin. ``knn_scorer_scan_enable.rpt`` gives them with
+the pins that set them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Earliest
+     - Latest
+     - Spread
+   * - SS
+     - scan flops
+     - 141.7 ps
+     - 427.6 ps
+     - 285.9 ps
+   * - SS
+     - clock gates
+     - 226.0 ps
+     - 428.1 ps
+     - 202.1 ps
+   * - FF
+     - scan flops
+     - 81.5 ps
+     - 245.2 ps
+     - 163.7 ps
+   * - FF
+     - clock gates
+     - 129.5 ps
+     - 245.7 ps
+     - 116.2 ps
