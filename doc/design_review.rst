@@ -80,3 +80,29 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - The interface asks for ``aclk`` within 20 ps of ``clk``, and the constraints add 20 ps to the setup and
        hold uncertainty of every path between the two clocks.
      - Sign-off timing of the crossings in both modes, with the 20 ps in the constraints (run 005).
+   * - R7
+     - A fix in metal alone must be able to change the ``ID`` revision, but the revision was a constant of the RTL
+       that synthesis folded into the read logic.
+     - medium
+     - RTL change after freeze (release 1.1). ``knn_revision`` holds a high and a low tie cell for each bit,
+       synthesis keeps both and the bit's net, and the layout places each pair side by side beside the gate that
+       reads the bit. The revision reads 0x02.
+     - ``test=registers`` reads ``ID`` as 0x4B4E0802. ``make check-spares`` holds each pair together, one cell
+       loaded, within 5 um of its reader.
+   * - R8
+     - The ECO stage's routed clock tree repair judged its skew over clock gate and SRAM pins too, and rerouted 100
+       to 300 clock connections for under 1 ps at the registers.
+     - low
+     - Judged at the registers on three placements, it gained nothing on two and under 2.2 ps at SS on the third,
+       where it lost up to 1.2 ps at TT and FF and 3 ps of setup. The step was removed from the ECO stage.
+     - Run 010: clock skew at the registers by ``make check-layout-timing``.
+   * - R9
+     - The flop fanout report held its limit by one load (23 of 24) on a copy of the sorter's first flag. The
+       synthesis after the revision change gave that copy 27 loads, a read data reset replica 26 and the core's
+       in-reset indicator 25.
+     - medium
+     - RTL change after freeze (release 1.1). The first flag has a copy for each list entry and one for the group
+       (five, from three), the core's in-reset indicator two copies, and the read data one reset replica for each
+       nibble, since synthesis folds the reset into each term of the read select.
+     - The flop fanout report and ``make check-layout``: most loads 21 in run 010.
+

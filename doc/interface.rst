@@ -158,7 +158,7 @@ returns ``SLVERR`` returns zero data.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4B4E0801: bits 31:16 0x4B4E, bits 15:8 the lane count, bits 7:0 the revision.
+     - 0x4B4E0802: bits 31:16 0x4B4E, bits 15:8 the lane count, bits 7:0 the revision (table below).
    * - 0x0004
      - ``STATUS``
      - RO
@@ -174,6 +174,22 @@ returns ``SLVERR`` returns zero data.
      - RW
      - Reference r (0 to 63) of segment s (0 to 31). Half h = 0 holds channels 0 to 3 (channel c in bits
        8c+7:8c), h = 1 channels 4 to 7 (channel c in bits 8(c-4)+7:8(c-4)). The window ends at 0xBFFF.
+
+The revision field of ``ID`` names the release of the layout. From release 1.1 on it is set in metal and vias, so
+a release that changes only metal also reads a new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Revision
+     - ``ID`` at 8 lanes
+   * - 1.0
+     - 0x01
+     - 0x4B4E0801
+   * - 1.1
+     - 0x02
+     - 0x4B4E0802
 
 ``STATUS`` is read at the read's handshake edge H from core registers, so it gives the state after ``clk`` edge
 H-1: ``SCORES`` counts the scores given at edges up to H-1, and ``BUSY`` is 1 when a pixel accepted at edge H-1 or

@@ -139,7 +139,7 @@ of ``clk`` at the pins, and we add those 20 ps to the uncertainty of every path 
 directions. ``aclk`` drives only the register port and its registers. A value that crosses leaves a register on one
 side and lands in a register on the other.
 
-Each clock has one tree, built to a skew of 15 ps on estimated wires and evened out again after routing. Each SRAM
+Each clock has one tree, built to a skew of 15 ps on estimated wires, to which routing adds about 2 ps. Each SRAM
 clock pin takes as much load as fifty flops, so it gets a buffer of its own beside the pin before the tree is
 built, and the tree balances that buffer as one more sink. The SRAMs are then clocked within the arrival range of
 the flops that drive and capture them.
@@ -166,8 +166,9 @@ a synchronous reset needs a clock edge. The outcome of every reset at the ports 
 Test and clock gating
 ---------------------
 
-In the ``func`` mode ``scan_en`` is 0 by case analysis. In the ``shift`` mode ``scan_en`` is 1, both clocks run at
-10 ns from the tester with the same edges, and only shift paths are timed. There is full scan with eight chains.
+In the ``func`` mode ``scan_en`` and ``scan_in`` are 0 by case analysis. In the ``shift`` mode both clocks run at
+10 ns from the tester with the same edges, and ``scan_en`` is left free, so that its own setup and hold at the scan
+flops and at the clock gates' test pins are timed as well as the chains. There is full scan with eight chains.
 Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``aclk`` flops, so no chain mixes clocks. The RTL declares the
 scan ports with ``scan_out`` tied low, and the layout flow swaps every flop for its scan twin and stitches the
 chains by location. No flop has an asynchronous reset.
@@ -192,13 +193,92 @@ expected twice the cell area and a band of about 19 um between the SRAM rows. At
 42 um leave only 4 um, which their 2 um halos fill, so the pixel broadcast and the distances cross over the SRAMs
 on M5 to M7. The SRAMs block only M1 to M4.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later fix can be made in metal and vias alone. They are about 1% of
+the standard cells: 25 groups of eight cells and eight scan flops, 208 cells in all. A group is one row of LVT cells
+beside each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count in a group
+     - Use in a fix
+   * - ``INVx2``
+     - 1
+     - inverter, or the select inverter of the multiplexer
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - two-input gates
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - complex gates
+   * - ``XOR2x1``
+     - 1
+     - compare and parity
+   * - ``AO22x1``
+     - 1
+     - two-input multiplexer with the group's inverter (the kit has no multiplexer cell)
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low, and gives a 0 to a fix
+
+Groups are spread over the unit regions of the floorplan in proportion to their cell counts, by largest remainder
+and with at least one a region, and along each region's length at the middle cell of equal-count bands. The
+scan flops (``SDFHx1``) follow the registers of each clock: four of the six on ``clk`` are in lanes 1, 3, 4 and 6,
+which hold most of the ``clk`` logic, one is in the input strip and one in the east strip, and both on ``aclk`` are
+in the register port. They are clocked from the clock ports' nets before the tree is built, so that the tree
+balances them with the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Flops
+   * - Input strip
+     - 1
+     - 1 on ``clk``
+   * - Each lane (0 to 7)
+     - 2
+     - 1 on ``clk`` in lanes 1, 3, 4 and 6
+   * - East strip (sorter, merge, threshold)
+     - 4
+     - 1 on ``clk``
+   * - Register port
+     - 4
+     - 2 on ``aclk``
+
+Every input of a spare gate or flop is tied to its group's tie cell, and every gate output is left open. The spare
+flops are on the scan chains, with D tied low and ``scan_en`` on their SE pins, so the chain flush tests them, and a
+flop that a fix takes into the function is already scanned and clocked. Full scan then holds after the fix without
+rewiring a chain. The spares are placed FIRM on legal sites after the first global placement, before the chains are
+stitched, and the gates, tie cells and tie nets are dont_touch from then on. The flops become dont_touch once the
+clock tree is built, because the tree builder refuses a dont_touch sink.
+
+Each cell is named ``spare_REGION_GROUP_KIND`` (``spare_lane3_1_nand2``, ``spare_regport_0_flop``), and its tie net
+``spare_REGION_GROUP_low``, so that a fix finds the nearest spare of a kind by name and place. The flow writes the
+list of spares with their places to ``spare_cells.csv`` beside the placed layout.
+
+Revision number
+---------------
+
+The revision field of ``ID`` (bits 7:0) comes from ``knn_revision``, which holds a high and a low tie cell for each
+bit. One of the two drives the bit into the read data logic and the other is unloaded. Synthesis keeps both cells
+and the bit's net, and the layout places each pair side by side, FIRM, beside the bit's read data register in the
+register port. Another revision value is then a change of the bit's short net from one cell of the pair to the
+other, in metal and vias only.
+
 Size
 ----
 
-Synthesis at the SS corner gives these counts for the layout of run 007 in ``runs/`` (the 4-lane count is from
-the first synthesis, before the register copies of run 004). The lane count stays at 8, the largest legal value. The plan
-expected about 50,000 cells from some 4,500 cells a lane, which was high, because each square maps to far fewer
-cells than a general multiplier. The size limit is 36,000 cells, twice the count at 8 lanes.
+Synthesis at the SS corner gives these counts for the layout of release 1.1 (run 010 in ``runs/``), at both
+legal lane counts. The lane count stays at 8, the largest legal value. The plan expected about 50,000 cells from
+some 4,500 cells a lane, which was high, because each square maps to far fewer cells than a general multiplier. The
+size limit is 36,000 cells, twice the count at 8 lanes. The spare cells are added by the layout flow and are not
+function, so they are counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -208,28 +288,32 @@ cells than a general multiplier. The size limit is 36,000 cells, twice the count
      - Cells, 4 lanes
    * - Input stage
      - 806
-     - 803
+     - 890
    * - Lanes
-     - 10,999
-     - 5,665
+     - 11,043
+     - 5,571
    * - Sorter
-     - 1,855
-     - 629
+     - 1,850
+     - 757
    * - Merge, threshold and output
-     - 1,644
-     - 1,579
+     - 1,651
+     - 1,738
    * - Register port
-     - 2,689
-     - 2,524
+     - 2,708
+     - 2,618
    * - Resets and SRAM wrappers
-     - 50
-     - 39
+     - 56
+     - 52
    * - Total
-     - 18,043
-     - 11,239
+     - 18,114
+     - 11,626
+   * - Spare cells, added in the layout
+     - 208
+     - 208
 
 The merge's compare, rank and select logic is optimized together with the threshold stage, so their counts are
-given together.
+given together, with the cells that synthesis leaves at the top level (804 at 8 lanes, mostly inverters at flop
+outputs).
 
 Power
 -----
@@ -241,5 +325,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit "Copy the registers that drove more than 24 loads". A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit. One has followed: the score's reset moved
-from the ``rst_n`` pin to the core's indicator flop, for the placement timing of run 006.
+reason from a report, a review or a failing test, named in its commit. Two have followed: the score's reset moved
+from the ``rst_n`` pin to the core's indicator flop, for the placement timing of run 006, and in release 1.1 the
+revision number moved into tie cells behind ``knn_revision``, so that a fix in metal alone can change it.
