@@ -41,7 +41,8 @@ def overload_flop(text, flop, loads):
     """D pins of other flops move onto the output net of flop until it drives exactly OVERLOAD loads."""
     head, nets = text[:text.index("\nNETS ")], text[text.index("\nNETS "):]
     driven = None
-    for match in re.finditer(r"\n\s*- (\S+)((?: \( \S+ \S+ \))+)", nets):
+    # A net's connections may run over several lines, up to its first option or its end.
+    for match in re.finditer(r"\n\s*- (\S+)((?:\s+\( \S+ \S+ \))+)", nets):
         for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
             if pin == "QN" and inst.replace("\\", "") == flop:
                 driven = match.group(1)

@@ -36,7 +36,7 @@ def pix_ready_reset(files):
 def bresp_reset(files):
     """The write response code loses its reset."""
     path = "rtl/knn_regport.sv"
-    files[path] = replace_once(files[path], "    if (axi_reset[12])\n      s_axi_bresp <= OKAY;\n    else if",
+    files[path] = replace_once(files[path], "    if (axi_reset[16])\n      s_axi_bresp <= OKAY;\n    else if",
                                "    if", path)
     return "s_axi_bresp"
 
