@@ -117,7 +117,7 @@ scaled the ``scan_out[5]`` clock-to-output from 470.8 to 494.4 ps and left the `
 
 The SRAM has a typical-only view, so figures that rest on it are estimates. No port arc passes through an SRAM,
 because every input meets a register first and every output leaves one. The one figure that an SRAM path can set
-is the minimum period of ``clk`` (901, 697 and 600 ps at SS, TT and FF in run 009). At TT and FF, where the SRAM's
+is the minimum period of ``clk`` (913, 709 and 602 ps at SS, TT and FF in run 010). At TT and FF, where the SRAM's
 delay does not shrink with the corner, the worst register-to-register path started at an SRAM's clock in run
 008's models, so those two figures are estimates.
 
@@ -129,7 +129,7 @@ register or output depends on ``scan_in``.
 The shift models time ``scan_en`` as data at 100 MHz. Its setup and hold at the scan flops' SE pins and at the clock
 gates' test pins are arcs to ``clk``, and to ``aclk`` for chain 7 and the register port's gates, at SS, TT and FF.
 Each ``scan_in`` has setup and hold arcs to its chain's clock. The worst figures at 20 ps input transition, from the
-models of the layout built from commit 5dc05c1, are:
+models of run 010, are:
 
 .. list-table::
    :header-rows: 1
@@ -139,24 +139,24 @@ models of the layout built from commit 5dc05c1, are:
      - ``scan_en`` hold
      - ``scan_in`` hold
    * - SS
-     - 406.3 ps
-     - 85.6 ps
-     - 147.7 ps
+     - 384.0 ps
+     - 94.8 ps
+     - 138.6 ps
    * - TT
-     - 278.9 ps
-     - 67.5 ps
-     - 113.7 ps
+     - 266.9 ps
+     - 71.3 ps
+     - 110.5 ps
    * - FF
-     - 204.6 ps
-     - 60.2 ps
-     - 96.3 ps
+     - 205.3 ps
+     - 62.7 ps
+     - 94.8 ps
 
 Each constraint file names the registers nearest the mean clock arrival, from which its port delays count. In
 ``knn_scorer_shift.sdc`` ``scan_en`` is free and timed against ``clk`` with an input delay of 0 to 5 ns, so every
 clock gate passes the clock in any timer. OpenSTA times every scan port path with the file as delivered, read with
 ``knn_scorer.v``, ``knn_scorer.spef`` and the kit's libraries of one corner. ``make views`` checks at SS and FF that
 each of the 16 ``scan_in`` and ``scan_out`` ports, and ``scan_en``, has a timed setup and a timed hold path. On the
-layout built from commit 5dc05c1 the worst slacks were:
+layout of run 010 the worst slacks were:
 
 .. list-table::
    :header-rows: 1
@@ -167,25 +167,25 @@ layout built from commit 5dc05c1 the worst slacks were:
      - Setup, FF
      - Hold, FF
    * - ``scan_in``
-     - +4,766.7 ps
-     - +46.9 ps
-     - +4,863.1 ps
-     - +19.0 ps
+     - +4,753.8 ps
+     - +48.2 ps
+     - +4,865.6 ps
+     - +20.4 ps
    * - ``scan_out``
-     - +4,650.5 ps
-     - +170.7 ps
-     - +4,820.0 ps
-     - +82.5 ps
+     - +4,550.0 ps
+     - +190.1 ps
+     - +4,780.1 ps
+     - +93.9 ps
    * - ``scan_en``
-     - +4,276.6 ps
-     - +139.7 ps
-     - +4,607.2 ps
-     - +64.0 ps
+     - +4,299.3 ps
+     - +130.3 ps
+     - +4,607.0 ps
+     - +61.2 ps
 
 Abstract
 --------
 
-The macro is 181.548 x 92.880 um. The LEF blocks every routing layer from M1 to M9, and the threshold-voltage
+The macro is 181.602 x 92.880 um. The LEF blocks every routing layer from M1 to M9, and the threshold-voltage
 layers, over the whole outline, so the chip routes no signal over the macro. Signal pins are on M4 (west and east
 edges) and M5 (north and south edges).
 
@@ -196,10 +196,10 @@ The chip's M9 straps must continue the macro's on that pitch, since no layer lie
 Power and IR drop
 -----------------
 
-One copy takes 61.9 mW on the bench's sustained workload at TT (run 009), of which 49.1 mW are the SRAMs and
-12.9 mW the logic and its clock tree. Leakage is 1.0 mW of the total. The SRAM share is an estimate, since it
+One copy takes 62.3 mW on the bench's sustained workload at TT (run 010), of which 49.1 mW are the SRAMs and
+13.2 mW the logic and its clock tree. Leakage is 1.0 mW of the total. The SRAM share is an estimate, since it
 holds the 3 mW per SRAM that the specification assumes (24.0 mW) and 25.1 mW from the SRAM's typical-only view.
-Sixteen copies take about 0.99 W.
+Sixteen copies take about 1.0 W.
 
 The static IR drop inside the macro is 0.64% of VDD (4.5 mV) and 0.50% on VSS, with the supplies held ideal at the
 M9 pins. The limit is 2.5% per rail from the chip's supply to the cells, so the chip's own grid may drop up to 1.86%
@@ -218,19 +218,19 @@ polarity of each chain from the netlist.
    * - Chain
      - Clock
      - Flops
-   * - 0 to 5
+   * - 0, 1, 3 and 5
      - ``clk``
-     - 429 each
-   * - 6
+     - 430 each
+   * - 2, 4 and 6
      - ``clk``
-     - 430
+     - 431 each
    * - 7
      - ``aclk``
-     - 948
+     - 954
 
-``scan_en`` reaches the SE pins of the 3,960 scan flops (the chains' 3,952 and eight spare flops) and the test pins
+``scan_en`` reaches the SE pins of the 3,967 scan flops (3,959 registers and eight spare flops) and the test pins
 of the 172 clock gates through a buffer tree. The table gives its insertion delay from the ``scan_en`` pin, the
-earliest and latest arrival over both edges, on the layout built from commit 5dc05c1 with extracted parasitics. The
+earliest and latest arrival over both edges, on the layout of run 010 with extracted parasitics. The
 figures carry no derate and assume a 20 ps transition at the pin. ``knn_scorer_scan_enable.rpt`` gives them with
 the pins that set them.
 
@@ -244,21 +244,21 @@ the pins that set them.
      - Spread
    * - SS
      - scan flops
-     - 141.7 ps
-     - 427.6 ps
-     - 285.9 ps
+     - 140.8 ps
+     - 392.1 ps
+     - 251.3 ps
    * - SS
      - clock gates
-     - 226.0 ps
-     - 428.1 ps
-     - 202.1 ps
+     - 230.9 ps
+     - 392.7 ps
+     - 161.8 ps
    * - FF
      - scan flops
-     - 81.5 ps
-     - 245.2 ps
-     - 163.7 ps
+     - 81.6 ps
+     - 236.9 ps
+     - 155.3 ps
    * - FF
      - clock gates
-     - 129.5 ps
-     - 245.7 ps
-     - 116.2 ps
+     - 132.0 ps
+     - 237.4 ps
+     - 105.4 ps
