@@ -4,18 +4,18 @@ knn_scorer,bench_lanes,8
 knn_scorer,bench_latency_cycles,15
 knn_scorer,bench_workload_end_ns,10746.7
 knn_scorer,bench_workload_start_ns,2925.1
-knn_scorer,cell_area_um2,3247.07
-knn_scorer,core_area_um2,15695.3
-knn_scorer,die_area_um2,16862.2
+knn_scorer,cell_area_um2,3340.56
+knn_scorer,core_area_um2,15700.1
+knn_scorer,die_area_um2,16867.2
 knn_scorer,excepted_endpoints,0
 knn_scorer,exceptions,2
-knn_scorer,hold_slack_ns,0.011631
+knn_scorer,hold_slack_ns,0.012828
 knn_scorer,latency_excess_cycles,-7
 knn_scorer,latency_spread_cycles,0
 knn_scorer,period_ns,0.941
 knn_scorer,pixel_period_excess_cycles,0
-knn_scorer,power_mw,61.9243
-knn_scorer,setup_slack_ns,0.037335
-knn_scorer,synth_cells,18035
-knn_scorer,timed_endpoints,17486
-knn_scorer,wire_length_um,235020
+knn_scorer,power_mw,62.2905
+knn_scorer,setup_slack_ns,0.034339
+knn_scorer,synth_cells,18106
+knn_scorer,timed_endpoints,21661
+knn_scorer,wire_length_um,238284
