@@ -194,7 +194,7 @@ expected twice the cell area and a band of about 19 um between the SRAM rows. At
 on M5 to M7. The SRAMs block only M1 to M4.
 
 Spare cells
------------
+~~~~~~~~~~~
 
 The base layers carry spare cells, so that a later fix can be made in metal and vias alone. They are about 1% of
 the standard cells: 25 groups of eight cells and eight scan flops, 208 cells in all. A group is one row of LVT cells
@@ -262,8 +262,8 @@ Each cell is named ``spare_REGION_GROUP_KIND`` (``spare_lane3_1_nand2``, ``spare
 ``spare_REGION_GROUP_low``, so that a fix finds the nearest spare of a kind by name and place. The flow writes the
 list of spares with their places to ``spare_cells.csv`` beside the placed layout.
 
-Revision number
----------------
+Revision cells
+~~~~~~~~~~~~~~
 
 The revision field of ``ID`` (bits 7:0) comes from ``knn_revision``, which holds a high and a low tie cell for each
 bit. One of the two drives the bit into the read data logic and the other is unloaded. Synthesis keeps both cells
