@@ -90,8 +90,18 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,247 um2, 57.1%
+   * - `010-spares-revision-scan-enable <010-spares-revision-scan-enable.rst>`_
+     - GDS, sign-off, release, own checks
+     - +28.5
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 3,341 um2, 57.7%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them. The
-whole sign-off passed on runs 005 to 009. Run 008 rebuilt run 007 from an empty build folder and repeated it
-exactly. Run 009, rebuilt the same way, is release 1.0, and runs/signoff.csv holds its figures.
+whole sign-off passed on runs 005 to 010. Run 008 rebuilt run 007 from an empty build folder and repeated it
+exactly. Run 009, rebuilt the same way, is release 1.0. Run 010 is release 1.1, with spare cells, the revision in
+tie cells and ``scan_en`` timed in shift mode, and runs/signoff.csv holds its figures. Its setup and hold here come
+from our margins report on the flow's extraction; sign-off read +34.3 ps and +12.8 ps.
