@@ -158,12 +158,13 @@ returns ``SLVERR`` returns zero data.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4B4E0802: bits 31:16 0x4B4E, bits 15:8 the lane count, bits 7:0 the revision (table below).
+     - 0x4B4E0803: bits 31:16 0x4B4E, bits 15:8 the lane count, bits 7:0 the revision (table below).
    * - 0x0004
      - ``STATUS``
      - RO
      - Bits 15:0 ``SCORES``, the number of scores given since the core reset, modulo 65,536. Bit 16 ``BUSY``, a
-       pixel has been accepted and not yet scored. Other bits 0.
+       pixel has been accepted and not yet scored. Bit 17 ``FLAGGED``, a score with ``score_flag`` 1 has been
+       given that no earlier ``STATUS`` read reported (from release 1.2 on). Other bits 0.
    * - 0x0100 + 4s, s = 0..31
      - ``SEGMENT[s]``
      - RW
@@ -190,6 +191,9 @@ a release that changes only metal also reads a new value.
    * - 1.1
      - 0x02
      - 0x4B4E0802
+   * - 1.2
+     - 0x03
+     - 0x4B4E0803
 
 ``STATUS`` is read at the read's handshake edge H from core registers, so it gives the state after ``clk`` edge
 H-1: ``SCORES`` counts the scores given at edges up to H-1, and ``BUSY`` is 1 when a pixel accepted at edge H-1 or
@@ -199,6 +203,38 @@ byte 3 holds ``K_MINUS_1``. A reference half is written as a read-modify-write o
 write to one half, or to some bytes of it, leaves all other bytes of that reference as they were. The reference
 memory has no reset value: a reference that has never been written reads as unknown, and every reference of a
 segment must be written before pixels of that segment are scored.
+
+Flagged scores
+--------------
+
+``STATUS.FLAGGED`` tells firmware whether any pixel was flagged since it last looked, because the score stream
+goes to the defect merger and not to the register port. It is read-to-clear, and every flagged score is reported
+by exactly one ``STATUS`` read whose data the master takes. Let a score be given at edge E (``score_valid`` high
+after E) with ``score_flag`` 1.
+
+* The score is reported by the first ``STATUS`` read whose handshake edge H is E+1 or later, which follows the rule
+  above that ``STATUS`` gives the state after edge H-1. A score given at edge H-1 or H-2 is reported by the read
+  of edge H. A score given at edge H itself is left to the next ``STATUS`` read.
+* A ``STATUS`` read returns ``FLAGGED`` = 1 when it reports at least one flagged score, and 0 otherwise. With no
+  new flagged score, a second read returns 0, also when it follows the first back to back.
+* What a read reports counts as reported once the master takes its read data (``rvalid`` and ``rready`` at an
+  ``aclk`` edge). Scores given between H and that edge go to the next read.
+* A read that ends with ``SLVERR``, a read of any other register and every write leave ``FLAGGED`` as it was.
+  A read with address 0x0006 returns ``SLVERR`` and zero, and the flagged scores wait for the next ``STATUS`` read.
+
+**Core reset.** With ``rst_n`` sampled low first at edge l and last at edge m, ``FLAGGED`` is cleared. A ``STATUS``
+read whose handshake falls at edge l+1 to m+3 returns 0, and a read at edge m+4 or later reports only scores given
+after the reset (the first score after a reset is given at edge m+19 at the earliest). A flagged score given at edge
+l or earlier is dropped unless a read with handshake edge l or earlier reported it.
+
+**Register-port reset.** ``FLAGGED`` is kept, and a register-port reset loses no flagged score. Let A be the
+first ``aclk`` edge that samples ``s_axi_aresetn`` low.
+
+* A ``STATUS`` read whose handshake falls on edge A gets no response. Its flagged scores, and those given at edge A
+  or later, are reported by the next ``STATUS`` read.
+* A ``STATUS`` read handshaken before A whose data the master has not taken by edge A loses its response. What it
+  reported is reported again by the next ``STATUS`` read, together with scores given since.
+* Read data taken at edge A itself counts as taken, and its flagged scores as reported.
 
 Window accesses and pixels
 --------------------------

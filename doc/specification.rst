@@ -129,6 +129,43 @@ A write merges the new bytes into the word read, combinationally from the SRAM o
 register, and writes the whole word at the next edge. A window write therefore costs three cycles of the SRAM and
 a read two.
 
+Flagged scores
+~~~~~~~~~~~~~~
+
+Release 1.2 adds ``STATUS.FLAGGED`` (:doc:`interface`, Flagged scores) in ``knn_flagged``, with three registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Holds
+   * - ``seen``
+     - ``clk``
+     - flagged scores that no ``STATUS`` read has reported yet
+   * - ``taken_before``
+     - ``clk``
+     - ``status_taken`` one ``clk`` edge later
+   * - ``pending``
+     - ``aclk``
+     - what a ``STATUS`` read reported, until the master takes its read data
+
+``seen`` samples ``score_valid`` and ``score_flag`` after they leave their flops, so it holds the scores given up to
+edge H-2 of a read's handshake edge H. The read data take ``seen`` ORed with the score outputs, which adds the score
+of edge H-1. ``seen`` must be cleared at edge H alone, but ``status_taken`` (``read_taken`` and ``read_status``) is
+an ``aclk`` level that spans edges H-1 and H. ``taken_before`` is that level one ``clk`` edge later, so the two
+together mark the ``clk`` cycle that ends at H. A score given at H is sampled into ``seen`` at H+1 and waits for
+the next read.
+
+``pending`` loads what the read reports at H and holds it until ``rvalid`` and ``rready`` meet on a ``STATUS`` read.
+A register-port reset clears neither ``pending`` nor ``seen``, so a read that it drops leaves its flags to the next
+one. Both are cleared by the core's in-reset indicator, and the read data bit is 0 while it is set. The bit enters
+the read data register of bit 17 beside that nibble's reset, gated by the reset replica of nibble 0.
+
+The paths from ``status_taken`` (``aclk``) to ``seen`` and ``taken_before`` (``clk``) are timed as synchronous like
+every path between the clocks. Their launching flops sit behind the register port's access clock gate, about 70 ps
+earlier than the ``clk`` sinks at FF, so the fix passes ``status_taken`` through two buffers to hold them.
+
 Clocks
 ------
 
@@ -262,6 +299,30 @@ Each cell is named ``spare_REGION_GROUP_KIND`` (``spare_lane3_1_nand2``, ``spare
 ``spare_REGION_GROUP_low``, so that a fix finds the nearest spare of a kind by name and place. The flow writes the
 list of spares with their places to ``spare_cells.csv`` beside the placed layout.
 
+Release 1.2 takes 20 spares for ``FLAGGED`` (17 gates and 3 flops), in metal and vias alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Taken
+     - Cells
+   * - Register port
+     - 10
+     - status decode, the read handshake, ``pending`` (``aclk`` flop) and its logic, the read data bit
+   * - East strip
+     - 9
+     - ``seen`` (``clk`` flop) and its logic, ``FLAGGED``, the two buffers of ``status_taken``
+   * - Lane 3
+     - 1
+     - ``taken_before`` (``clk`` flop)
+
+Each gate takes the nearest free spare of its kind to the cells that it joins, the drivers of the signals it reads
+and the spares already taken for its other nets. The register port has both ``aclk`` flops and the east strip one
+of the ``clk`` flops, and lane 3 holds the nearest other one. A group whose tie net runs above M4 is not used,
+because cutting its inputs off the tie net would change one more mask. The change list, in
+``eco/flagged/change_list.csv``, is generated from the release 1.1 layout by ``eco/flagged/change_list.py``.
+
 Revision cells
 ~~~~~~~~~~~~~~
 
@@ -327,4 +388,6 @@ RTL freeze
 The RTL is frozen at the commit "Copy the registers that drove more than 24 loads". A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two have followed: the score's reset moved
 from the ``rst_n`` pin to the core's indicator flop, for the placement timing of run 006, and in release 1.1 the
-revision number moved into tie cells behind ``knn_revision``, so that a fix in metal alone can change it.
+revision number moved into tie cells behind ``knn_revision``, so that a fix in metal alone can change it. Release 1.2
+adds ``STATUS.FLAGGED`` and the revision 0x03 as a patch of the frozen RTL (``eco/flagged/rtl.patch``), made in
+metal on the release 1.1 base layers. ``rtl/`` stays the RTL of the base layers, so that the flow rebuilds them.
