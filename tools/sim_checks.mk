@@ -1,7 +1,7 @@
 # SIMULATION CHECKS
 
 SIM_DIR     ?= build/sim
-ROUTED_DIR  := $(or $(PNR_DIR),build/pnr)
+ROUTED_DIR  := $(or $(FINAL_DIR),build/pnr)
 SIM_LIMIT_S ?= 120
 SIM_CHECK    = timeout $(SIM_LIMIT_S) $(SIM_RUN) --seed 1
 SRAM_MODEL  := models/fakeram_256x64.sv
@@ -29,7 +29,7 @@ $(SIM_DIR)/cells/asap7_%.v: FORCE
 # SCAN SHIFT
 
 SCAN_NETLIST ?= $(ROUTED_DIR)/final.v
-SCAN_ORDER   ?= $(ROUTED_DIR)/scan_chains.csv
+SCAN_ORDER   ?= $(or $(PNR_DIR),build/pnr)/scan_chains.csv
 SCAN_DIR     ?= $(SIM_DIR)/scan
 
 # The chains are traced in the netlist and compared with the order file, and the shift runs in either case, so

@@ -21,7 +21,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(DESIGN_FILES),$(sort $(wildcard rtl/
 FUNC_SDC := constraints/knn_scorer_func.sdc
 STAMP    := scripts/content_stamp.sh
 
-.PHONY: synth eq eq-layout FORCE
+.PHONY: synth eq eq-layout eq-eco FORCE
 FORCE:
 
 # SYNTHESIS
@@ -83,3 +83,20 @@ $(EQ_DIR)/layout/pass: $(EQ_DIR)/layout/inputs.stamp
 # SIMULATION CHECKS
 
 include tools/sim_checks.mk
+
+# The netlist of the metal-only ECO against the RTL of release 1.2. It derives from the base synthesis, whose
+# stages guide the search.
+eq-eco: $(EQ_DIR)/eco/pass
+
+$(EQ_DIR)/eco/inputs.stamp: $(ECO_DIR)/1_edit.odb $(ECO_SRC)/stamp FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ "lanes $(LANES) $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)" \
+	  tools/equiv.sh $(ECO_DIR)/1_edit.v $(ECO_RTL_FILES)
+
+$(EQ_DIR)/eco/pass: $(EQ_DIR)/eco/inputs.stamp
+	rm -f $@
+	tools/equiv.sh $(ECO_DIR)/1_edit.v $(SYNTH_DIR)/stages $(EQ_DIR)/eco $(LANES) $(ECO_RTL_FILES) \
+	  > $(EQ_DIR)/eco/run.log 2>&1 \
+	  || { tail -n 5 $(EQ_DIR)/eco/run.log; exit 1; }
+	@grep "Verdict" $(EQ_DIR)/eco/run.log
+	touch $@
