@@ -1,6 +1,7 @@
 # LAYOUT
 
 PNR_DIR     ?= build/pnr
+FINAL_DIR   ?= $(PNR_DIR)
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 SHIFT_SDC   ?= constraints/knn_scorer_shift.sdc
 PNR_HOOKS   ?= tools/pnr_hooks.tcl
@@ -22,7 +23,7 @@ finish: $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/layout.png
 
 # Sign-off reads the final DEF and GDS.
-SIGNOFF_INPUTS += $(PNR_DIR)/final.gds
+SIGNOFF_INPUTS += $(FINAL_DIR)/final.gds
 
 # Each stage starts from the database of the one before and is redone when the content of its inputs changes.
 # $(1) is the stage, $(2) its script and $(3) the stage that it starts from.
@@ -117,13 +118,13 @@ check-floorplan: $(PNR_DIR)/4_place.odb
 check-floorplan-damaged: $(PNR_DIR)/4_place.odb
 	$(PYTHON) tests/check_floorplan_damaged.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/4_place.def
 
-$(PNR_DIR)/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ openroad -exit -no_splash \
+$(PNR_DIR)/layout.png: $(FINAL_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/final.def PICTURE_PNG=$@ openroad -exit -no_splash \
 	  flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
 # The README's picture: the routed layout's cells coloured by unit, the SRAMs and the pins, without wiring.
-doc/layout.png: $(PNR_DIR)/final.odb flow/picture.py
-	$(KLAYOUT) -zz -rd stream=$(PNR_DIR)/final.stream -rd def_file=$(PNR_DIR)/final.def -rd png=$@ -rd pixels=800 \
+doc/layout.png: $(FINAL_DIR)/final.odb flow/picture.py
+	$(KLAYOUT) -zz -rd stream=$(FINAL_DIR)/final.stream -rd def_file=$(FINAL_DIR)/final.def -rd png=$@ -rd pixels=800 \
 	  -r flow/picture.py > $(PNR_DIR)/picture_doc.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_doc.log; exit 1; }
 	@grep "^Picture" $(PNR_DIR)/picture_doc.log
 
@@ -131,16 +132,16 @@ doc/layout.png: $(PNR_DIR)/final.odb flow/picture.py
 
 # Fanout, threshold-voltage mix and utilization from the DEF; clock skew and insertion delay at each corner, and the
 # stage table at SS, by OpenSTA on the final netlist and its extracted parasitics.
-LAYOUT_CHECKS  := $(PNR_DIR)/checks
+LAYOUT_CHECKS  := $(FINAL_DIR)/checks
 LAYOUT_CORNERS := SS TT FF
-LAYOUT_TIMING   = LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_SPEF=$(PNR_DIR)/final.spef SDC_FILE=$(FUNC_SDC) \
+LAYOUT_TIMING   = LAYOUT_NETLIST=$(FINAL_DIR)/final.v LAYOUT_SPEF=$(FINAL_DIR)/final.spef SDC_FILE=$(FUNC_SDC) \
                   REPORT_DIR=$(LAYOUT_CHECKS)
 
-check-layout: $(PNR_DIR)/final.odb
+check-layout: $(FINAL_DIR)/final.odb
 	@mkdir -p $(LAYOUT_CHECKS)
-	$(PYTHON) scripts/check_layout.py --routed $(PNR_DIR)/final.def --fanout-report $(LAYOUT_CHECKS)/fanout.rpt
+	$(PYTHON) scripts/check_layout.py --routed $(FINAL_DIR)/final.def --fanout-report $(LAYOUT_CHECKS)/fanout.rpt
 
-check-layout-timing: $(PNR_DIR)/final.odb
+check-layout-timing: $(FINAL_DIR)/final.odb
 	@mkdir -p $(LAYOUT_CHECKS)
 	@failed=0; \
 	for corner in $(LAYOUT_CORNERS); do \
@@ -150,22 +151,23 @@ check-layout-timing: $(PNR_DIR)/final.odb
 	done; \
 	exit $$failed
 
-check-layout-damaged: $(PNR_DIR)/final.odb
-	$(PYTHON) tests/check_layout_damaged.py --routed $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v \
-	  --spef $(PNR_DIR)/final.spef --sdc $(FUNC_SDC)
+check-layout-damaged: $(FINAL_DIR)/final.odb
+	$(PYTHON) tests/check_layout_damaged.py --routed $(FINAL_DIR)/final.def --netlist $(FINAL_DIR)/final.v \
+	  --spef $(FINAL_DIR)/final.spef --sdc $(FUNC_SDC)
 
 # Spare cells against their list and the settings, and the revision tie pairs beside their read data registers
-check-spares: $(PNR_DIR)/final.odb
+check-spares: $(FINAL_DIR)/final.odb
 	@mkdir -p $(LAYOUT_CHECKS)
-	$(PYTHON) scripts/check_spares.py --routed $(PNR_DIR)/final.def --spares $(PNR_DIR)/spare_cells.csv \
-	  --report $(LAYOUT_CHECKS)/spares.rpt
+	$(PYTHON) scripts/check_spares.py --routed $(FINAL_DIR)/final.def --spares $(PNR_DIR)/spare_cells.csv \
+	  $(SPARE_CHANGES) --report $(LAYOUT_CHECKS)/spares.rpt
 
 # The spares are FIRM from the placement on, so continuous integration holds the placed layout to the same check.
 check-spares-placed: $(PNR_DIR)/4_place.odb
 	$(PYTHON) scripts/check_spares.py --routed $(PNR_DIR)/4_place.def --spares $(PNR_DIR)/spare_cells.csv
 
-check-spares-damaged: $(PNR_DIR)/final.odb
-	$(PYTHON) tests/check_spares_damaged.py --routed $(PNR_DIR)/final.def --spares $(PNR_DIR)/spare_cells.csv
+check-spares-damaged: $(FINAL_DIR)/final.odb
+	$(PYTHON) tests/check_spares_damaged.py --routed $(FINAL_DIR)/final.def --spares $(PNR_DIR)/spare_cells.csv \
+	  $(SPARE_CHANGES)
 
 # The placement checks must fail on a copy of the constraints with unconstrained outputs, on one that names a port
 # that does not exist, on an overlapping macro and on a cell off its supply.
@@ -200,8 +202,8 @@ VIEWS_RUN      := $(VIEWS_DIR)/run
 VIEW_CORNERS   := SS TT FF
 VIEW_FUNC_SDC  := $(VIEWS_RUN)/knn_scorer_func_model.sdc
 VIEW_SHIFT_SDC := $(VIEWS_RUN)/knn_scorer_shift_model.sdc
-VIEW_INPUTS    := $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/views.tcl $(FLOW_COMMON)
-VIEW_ENV        = $(LAYOUT_ENV) DB_IN=$(PNR_DIR)/final.odb SPEF_FILE=$(PNR_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR)
+VIEW_INPUTS    := $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef flow/views.tcl $(FLOW_COMMON)
+VIEW_ENV        = $(LAYOUT_ENV) DB_IN=$(FINAL_DIR)/final.odb SPEF_FILE=$(FINAL_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR)
 FUNC_MODELS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/knn_scorer_$(corner).lib)
 SHIFT_MODELS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/knn_scorer_shift_$(corner).lib)
 VIEW_FILES     := $(FUNC_MODELS) $(SHIFT_MODELS) \
@@ -211,7 +213,7 @@ VIEW_FILES     := $(FUNC_MODELS) $(SHIFT_MODELS) \
 
 # The per-stage slack, flop fanout and margin reports join the views (flow/handoff_reports.mk).
 views: $(VIEW_FILES) views-reports
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --routed $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --routed $(FINAL_DIR)/final.def
 
 # $(1) is the mode, $(2) the view (a corner, or abstract) and $(3) the constraints that it reads first. The shift
 # abstract run also reads the committed shift constraints.
@@ -245,18 +247,18 @@ $(VIEWS_DIR)/knn_scorer.lef $(VIEWS_DIR)/knn_scorer.sdc &: $(FUNC_SDC) $(VIEW_IN
 $(VIEWS_DIR)/knn_scorer_shift.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_INPUTS)
 	$(call run_view,shift,abstract,$(FUNC_SDC))
 
-$(VIEWS_DIR)/knn_scorer.v: $(PNR_DIR)/final.v
+$(VIEWS_DIR)/knn_scorer.v: $(FINAL_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/knn_scorer.spef: $(PNR_DIR)/final.spef
+$(VIEWS_DIR)/knn_scorer.spef: $(FINAL_DIR)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/knn_scorer.gds: $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/knn_scorer.gds: $(FINAL_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The views check must fail on each damaged copy of the views.
 check-views-damaged: $(VIEW_FILES)
-	$(PYTHON) tests/check_views_damaged.py --views $(VIEWS_DIR) --routed $(PNR_DIR)/final.def
+	$(PYTHON) tests/check_views_damaged.py --views $(VIEWS_DIR) --routed $(FINAL_DIR)/final.def

@@ -9,9 +9,9 @@ REPORTS_RUN    := $(VIEWS_DIR)/run_reports
 REPORT_FILES   := $(addprefix $(VIEWS_DIR)/knn_scorer_,stage_slack.rpt fanout.rpt margins.rpt scan_enable.rpt)
 REPORT_WRITER  := scripts/handoff_reports.py
 REPORT_PYTHON  := $(REPORT_WRITER) scripts/check_layout.py scripts/check_floorplan.py
-REPORT_TIMING  := $(PNR_DIR)/final.v $(PNR_DIR)/final.spef scripts/handoff_timing.tcl flow/settings.tcl \
+REPORT_TIMING  := $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef scripts/handoff_timing.tcl flow/settings.tcl \
                   flow/stage_slack.tcl
-REPORT_SOURCES  = --netlist $(PNR_DIR)/final.v --spef $(PNR_DIR)/final.spef
+REPORT_SOURCES  = --netlist $(FINAL_DIR)/final.v --spef $(FINAL_DIR)/final.spef
 SCAN_PORT_LOGS := $(VIEWS_DIR)/run/scan_ports_SS.log $(VIEWS_DIR)/run/scan_ports_FF.log
 
 .PHONY: views-reports check-reports-damaged
@@ -27,18 +27,18 @@ $(REPORTS_RUN)/FF_shift.tsv: SESSION_SDC = $(SHIFT_SDC)
 $(REPORTS_RUN)/%.tsv: $(REPORT_TIMING) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	@rm -f $@
-	LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_SPEF=$(PNR_DIR)/final.spef SDC_FILE=$(SESSION_SDC) \
+	LAYOUT_NETLIST=$(FINAL_DIR)/final.v LAYOUT_SPEF=$(FINAL_DIR)/final.spef SDC_FILE=$(SESSION_SDC) \
 	  CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) REPORT_DIR=$(@D) \
 	  sta -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(@D)/$*.log 2>&1 \
 	  || { grep -v "^Warning" $(@D)/$*.log | tail -n 20; exit 1; }
 	@test -s $@
 
 # The scan enable tree at SS and FF, timed without the port drivers as the models are
-$(REPORTS_RUN)/scan_enable_%.tsv: $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(VIEW_SHIFT_SDC) scripts/scan_enable_timing.tcl \
+$(REPORTS_RUN)/scan_enable_%.tsv: $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef $(VIEW_SHIFT_SDC) scripts/scan_enable_timing.tcl \
   flow/settings.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_SPEF=$(PNR_DIR)/final.spef SDC_FILE=$(VIEW_SHIFT_SDC) CORNER=$* \
+	LAYOUT_NETLIST=$(FINAL_DIR)/final.v LAYOUT_SPEF=$(FINAL_DIR)/final.spef SDC_FILE=$(VIEW_SHIFT_SDC) CORNER=$* \
 	  REPORT_DIR=$(@D) sta -no_init -no_splash -threads 1 -exit scripts/scan_enable_timing.tcl > $(@D)/scan_enable_$*.log 2>&1 \
 	  || { grep -v "^Warning" $(@D)/scan_enable_$*.log | tail -n 20; exit 1; }
 	@test -s $@
@@ -54,9 +54,9 @@ $(VIEWS_DIR)/knn_scorer_margins.rpt: $(REPORTS_RUN)/SS_func.tsv $(REPORTS_RUN)/F
 	$(PYTHON) $(REPORT_WRITER) margins $(addprefix --session ,$(filter %.tsv,$^)) $(REPORT_SOURCES) \
 	  --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --out $@
 
-$(VIEWS_DIR)/knn_scorer_fanout.rpt: $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.csv flow/settings.tcl $(REPORT_PYTHON)
+$(VIEWS_DIR)/knn_scorer_fanout.rpt: $(FINAL_DIR)/final.def $(PNR_DIR)/scan_chains.csv flow/settings.tcl $(REPORT_PYTHON)
 	@mkdir -p $(@D)
-	$(PYTHON) $(REPORT_WRITER) fanout --routed $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.csv --out $@
+	$(PYTHON) $(REPORT_WRITER) fanout --routed $(FINAL_DIR)/final.def --chains $(PNR_DIR)/scan_chains.csv --out $@
 
 $(VIEWS_DIR)/knn_scorer_scan_enable.rpt: $(REPORTS_RUN)/scan_enable_SS.tsv $(REPORTS_RUN)/scan_enable_FF.tsv \
   $(REPORT_PYTHON)
@@ -90,7 +90,7 @@ check-views-damaged: $(SCAN_PORT_LOGS)
 # scan enable report must fail on a scan flop whose SE is tied off the tree, and on a cut session.
 check-reports-damaged: $(REPORT_FILES)
 	@status=0; \
-	$(PYTHON) tests/check_reports_damaged.py --views $(VIEWS_DIR) --run $(REPORTS_RUN) --routed $(PNR_DIR)/final.def \
+	$(PYTHON) tests/check_reports_damaged.py --views $(VIEWS_DIR) --run $(REPORTS_RUN) --routed $(FINAL_DIR)/final.def \
 	  --chains $(PNR_DIR)/scan_chains.csv $(REPORT_SOURCES) --sdc $(FUNC_SDC) || status=1; \
 	$(PYTHON) tests/check_scan_enable_damaged.py --run $(REPORTS_RUN) $(REPORT_SOURCES) --sdc $(VIEW_SHIFT_SDC) || status=1; \
 	exit $$status

@@ -1,0 +1,97 @@
+# METAL-ONLY ECO
+
+# Release 1.2 is the FLAGGED fix in metal and vias on the base layers of release 1.1, which the flow builds from
+# rtl/ into $(PNR_DIR). Its RTL and bench are copies of rtl/ and tb/ with the patches of $(ECO_FIX) applied.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_TOP_LAYER := M4
+ECO_ENV        = RESULTS_DIR=$(ECO_DIR) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOKS=$(PNR_HOOKS) \
+                 ECO_DIR=$(ECO_DIR) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+
+.PHONY: eco-sources eco-synth eco-change-list eco
+
+# Sign-off of the fix also reads the release 1.2 sources and their synthesis.
+ifeq ($(LAYOUT),eco)
+SIGNOFF_INPUTS += $(ECO_SRC)/stamp eco-synth
+endif
+
+eco: $(ECO_DIR)/final.gds
+
+# SOURCES OF RELEASE 1.2
+
+$(ECO_SRC)/stamp: $(ECO_FIX)/rtl.patch $(ECO_FIX)/bench.patch $(wildcard rtl/*.sv tb/*.sv)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_FIX)/rtl.patch
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_FIX)/bench.patch
+	@touch $@
+
+eco-sources: $(ECO_SRC)/stamp
+
+# The resynthesized RTL, against which sign-off proves the changed netlist
+eco-synth: $(ECO_SRC)/stamp
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# CHANGE LIST
+
+# The committed change list is generated from the base layout. The edit stage makes it again and stops if it
+# differs from the committed one.
+ECO_CHANGE_LIST := $(PYTHON) $(ECO_FIX)/change_list.py --routed $(PNR_DIR)/final.def --spares $(PNR_DIR)/spare_cells.csv \
+                   --top-layer $(ECO_TOP_LAYER)
+
+eco-change-list: $(PNR_DIR)/final.odb
+	$(ECO_CHANGE_LIST) --out $(ECO_FIX)/change_list.csv
+
+# STAGES
+
+# Edit: the base layout's digest is checked, the change list applied to the netlist, and the touched nets' wires
+# removed where they lose a pin. Route: the touched nets are routed with every other wire held, and spliced into
+# the edited DEF. Finish: database, netlist, parasitics, the flow's timing reports and the GDS.
+$(ECO_DIR)/1_edit.stamp: FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(STAMP) $@ "$(PNR_VERSION)" $(PNR_DIR)/final.def $(ECO_FIX)/change_list.csv $(ECO_FIX)/base_final_def.sha256 \
+	  $(ECO_FIX)/change_list.py $(FLOW_COMMON) flow/metal_eco_edit.tcl
+
+$(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.stamp | $(PNR_DIR)/final.odb
+	$(ECO_CHANGE_LIST) --out $(ECO_DIR)/change_list.csv
+	@cmp -s $(ECO_DIR)/change_list.csv $(ECO_FIX)/change_list.csv \
+	  || { echo "FAIL the committed change list differs from the one made from the base layout"; exit 1; }
+	$(ECO_ENV) DB_IN=$(PNR_DIR)/final.odb ECO_BASE_DEF=$(PNR_DIR)/final.def ECO_BASE_DIGEST=$(ECO_FIX)/base_final_def.sha256 \
+	  ECO_CHANGES=$(ECO_FIX)/change_list.csv $(PNR_RUN) flow/metal_eco_edit.tcl > $(ECO_DIR)/1_edit.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/1_edit.log; exit 1; }
+	@grep "^ECO" $(ECO_DIR)/1_edit.log
+
+$(ECO_DIR)/1_edit.v $(ECO_DIR)/1_edit.def $(ECO_DIR)/touched_nets.txt: $(ECO_DIR)/1_edit.odb
+
+# No wire is drawn before the changed netlist is proved equal to the RTL of release 1.2.
+$(ECO_DIR)/2_route.stamp: $(ECO_DIR)/1_edit.stamp FORCE
+	@$(STAMP) $@ "$(PNR_VERSION)" $< $(ECO_DESIGN) $(ECO_FIX)/rtl.patch flow/settings.tcl flow/metal_eco_route.tcl \
+	  scripts/metal_eco_splice.py
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/2_route.stamp $(EQ_DIR)/eco/pass | $(ECO_DIR)/1_edit.odb
+	$(ECO_ENV) $(PNR_RUN) flow/metal_eco_route.tcl > $(ECO_DIR)/2_route.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/2_route.log; exit 1; }
+	@grep "^ECO\|DRT-0199" $(ECO_DIR)/2_route.log | tail -n 3
+	$(PYTHON) scripts/metal_eco_splice.py --edited $(ECO_DIR)/1_edit.def --routed $(ECO_DIR)/2_route_scratch.def \
+	  --touched $(ECO_DIR)/touched_nets.txt --out $@
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.def flow/metal_eco_database.tcl flow/metal_eco_finish.tcl
+	$(ECO_ENV) $(PNR_RUN) flow/metal_eco_database.tcl > $(ECO_DIR)/3_database.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/3_database.log; exit 1; }
+	$(ECO_ENV) DB_IN=$@ $(PNR_RUN) flow/metal_eco_finish.tcl \
+	  > $(ECO_DIR)/4_finish.log 2>&1 || { tail -n 20 $(ECO_DIR)/4_finish.log; rm -f $@; exit 1; }
+	@grep "^Timing\|^Spread\|DRT-9903" $(ECO_DIR)/4_finish.log
+
+# The finish times two corners and two modes, so it takes more threads.
+$(ECO_DIR)/final.odb: THREADS = 8
+
+$(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.stream: $(PNR_DIR)/final.odb
+	cp $(PNR_DIR)/final.stream $@
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.stream flow/gds.py
+	$(KLAYOUT) -zz -rd stream=$(ECO_DIR)/final.stream -rd def_file=$(ECO_DIR)/final.def -rd gds=$(ECO_DIR)/final.partial.gds \
+	  -r flow/gds.py > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; rm -f $(ECO_DIR)/final.partial.gds; exit 1; }
+	@mv $(ECO_DIR)/final.partial.gds $@
+	@grep "^GDS" $(ECO_DIR)/gds.log

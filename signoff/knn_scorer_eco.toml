@@ -1,0 +1,66 @@
+include = "signoff/knn_scorer.limits.toml"
+name = "knn_scorer-eco"
+design = "eco/flagged/design.json"
+
+[files]
+synth = "build/eco/synth/knn_scorer.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# METAL-ONLY FIX
+
+# Release 1.2 changes metal and vias alone on the base layers of release 1.1. The layers listed here are held as
+# they were; the fix uses M1 to M4 and the vias between them.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.2 takes spare cells into the FLAGGED logic by metal and vias on the base layers of release 1.1"
+
+[[goal]]
+figure = "cells_added"
+max = 0.0
+
+[[goal]]
+figure = "cells_removed"
+max = 0.0
+
+[[goal]]
+figure = "cells_resized"
+max = 0.0
+
+[[goal]]
+figure = "cells_moved"
+max = 0.0
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/knn_scorer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/knn_scorer_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location in the layout flow"
+
+# POWER
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
