@@ -87,6 +87,24 @@ def read_spare_list(path):
     return spares
 
 
+def read_change_list(path):
+    """Spares that a fix in metal took, and the net that the change list puts on each pin it names."""
+    used, pins = set(), {}
+    with open(path, newline="") as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    for line, row in enumerate(reader, start=2):
+        if row.get("action") == "use":
+            used.add(row["instance"])
+        elif row.get("action") == "connect":
+            pins[(row["instance"], row["pin"])] = row["new_net"] or None
+        else:
+            raise CheckError(f"{path}:{line}: unknown action {row.get('action')}")
+    if not used:
+        raise CheckError(f"{path}: no spare taken")
+    return used, pins
+
+
 def row_orients(path):
     with open(path) as handle:
         text = handle.read()
@@ -235,7 +253,17 @@ def check_groups(report, layout, groups, wanted):
                  f"groups in no unit region: {listed(unknown)}")
 
 
-def check_gates(report, layout, groups, wanted):
+def check_used(report, layout, spares, used, pins):
+    """Each spare that the change list takes is a spare, and each pin that it names is on the listed net."""
+    unknown = sorted(inst for inst in used if inst not in spares)
+    wrong = [f"{inst} {pin} on {layout.net_of.get((inst, pin))}, listed {net}" for (inst, pin), net in sorted(pins.items())
+             if layout.net_of.get((inst, pin)) != net]
+    report.check("spares.changes", not unknown and not wrong,
+                 f"{len(used)} spares taken, {len(pins)} pins listed; not spares: {listed(unknown)}; "
+                 f"pins off their listed net: {listed(wrong, 3)}")
+
+
+def check_gates(report, layout, groups, wanted, used=frozenset()):
     open_inputs, foreign, loaded, stray = [], [], [], []
     gates = 0
     for (region, index), cells in sorted(groups.items()):
@@ -245,9 +273,10 @@ def check_gates(report, layout, groups, wanted):
         if tie_net is None:
             open_inputs.append(f"spare_{region}_{index}_tie")
         else:
-            stray += [f"{inst} {pin}" for inst, pin in layout.sinks.get(tie_net, []) if inst not in members]
+            stray += [f"{inst} {pin}" for inst, pin in layout.sinks.get(tie_net, []) if inst not in members or
+                      (inst in used and (inst, pin) not in layout.kept_tie_pins)]
         for kind, inst in cells.items():
-            if kind not in wanted["gates"]:
+            if kind not in wanted["gates"] or inst in used:
                 continue
             gates += 1
             for pin in layout.pins(inst, "INPUT"):
@@ -260,12 +289,13 @@ def check_gates(report, layout, groups, wanted):
                 _, sinks = layout.loads(inst, pin)
                 loaded += [f"{inst} {pin} to {sink} {sink_pin}" for sink, sink_pin in sinks]
     report.check("spares.gate_inputs", gates and not (open_inputs or foreign or stray),
-                 f"{gates} gates; inputs open: {listed(open_inputs, 2)}; inputs off the group's tie net: "
+                 f"{gates} unused gates; inputs open: {listed(open_inputs, 2)}; inputs off the group's tie net: "
                  f"{listed(foreign, 2)}; tie nets loading other cells: {listed(stray, 2)}")
-    report.check("spares.gate_outputs", gates and not loaded, f"{gates} gates; outputs connected: {listed(loaded, 2)}")
+    report.check("spares.gate_outputs", gates and not loaded,
+                 f"{gates} unused gates; outputs connected: {listed(loaded, 2)}")
 
 
-def check_flops(report, layout, groups, wanted):
+def check_flops(report, layout, groups, wanted, used=frozenset()):
     traced = Counter()
     for (region, index), cells in sorted(groups.items()):
         flop = cells.get("flop")
@@ -274,7 +304,10 @@ def check_flops(report, layout, groups, wanted):
         faults = []
         tie_net = layout.net_of.get((cells["tie"], "L")) if "tie" in cells else None
         data_net = layout.net_of.get((flop, "D"))
-        if data_net is None or data_net != tie_net:
+        if flop in used:
+            if data_net is None or data_net == tie_net:
+                faults.append(f"taken by the change list, but D on {data_net}")
+        elif data_net is None or data_net != tie_net:
             faults.append(f"D on {data_net}, not on the group's tie net")
 
         clock, buffers, inversions = layout.source(flop, "CLK", re.compile(f"{BUFFER.pattern}|{INVERTER.pattern}"))
@@ -291,15 +324,19 @@ def check_flops(report, layout, groups, wanted):
         if enable != ("PIN", "scan_en"):
             faults.append(f"SE from {enable}")
 
+        # A flop that a fix took also drives its logic, and still the next flop of its chain.
         ends = layout.destinations(flop, "QN")
+        if flop in used:
+            ends = [end for end in ends if end[0] == "PIN" or end[1] == "SI"]
         chained = len(ends) == 1 and (
             (ends[0][0] == "PIN" and re.fullmatch(r"scan_out\[\d+\]", ends[0][1]))
             or (ends[0][0] != "PIN" and ends[0][1] == "SI" and SCAN_FLOP.match(layout.master(ends[0][0]))))
         if not chained:
             faults.append(f"QN drives {listed([f'{inst} {pin}' for inst, pin in ends], 2)}")
         chain_text = f"QN to {ends[0][0]} {ends[0][1]}" if chained else "QN off the chains"
+        data_text = f"D on {data_net} (taken)" if flop in used else "D tied low"
         report.check(f"spares.flop.{flop}", not faults,
-                     "; ".join(faults) if faults else f"D tied low, {clock_text}, SE from scan_en, {chain_text}")
+                     "; ".join(faults) if faults else f"{data_text}, {clock_text}, SE from scan_en, {chain_text}")
 
     wanted_flops = wanted["flops"]
     by_clock = Counter()
@@ -353,8 +390,8 @@ def check_revision(report, layout):
 
 # TABLE
 
-def region_table(layout, groups, regions):
-    rows = [f"{'Region':<8} {'Groups':>6} {'Gates':>5} {'Flops':>5} {'Area um2':>8}  Group positions (um)"]
+def region_table(layout, groups, regions, used=frozenset()):
+    rows = [f"{'Region':<8} {'Groups':>6} {'Gates':>5} {'Flops':>5} {'Taken':>5} {'Area um2':>8}  Group positions (um)"]
     totals = Counter()
     order = regions + sorted({region for region, _ in groups} - set(regions))
     for region in order:
@@ -363,14 +400,15 @@ def region_table(layout, groups, regions):
         flops = sum("flop" in group for _, group in members)
         gates = sum(kind not in ("tie", "flop") for _, group in members for kind in group)
         area = sum(layout.area(inst) for inst in cells)
+        taken = sum(inst in used for inst in cells)
         positions = []
         for _, group in members:
             left = min(layout.box(inst) for inst in group.values())
             positions.append(f"({left[0]:.1f}, {left[1]:.1f})")
-        rows.append(f"{region:<8} {len(members):>6} {gates:>5} {flops:>5} {area:>8.2f}  {' '.join(positions)}")
-        totals.update(groups=len(members), gates=gates, flops=flops)
+        rows.append(f"{region:<8} {len(members):>6} {gates:>5} {flops:>5} {taken:>5} {area:>8.2f}  {' '.join(positions)}")
+        totals.update(groups=len(members), gates=gates, flops=flops, taken=taken)
         totals["area"] += area
-    rows.append(f"{'total':<8} {totals['groups']:>6} {totals['gates']:>5} {totals['flops']:>5} "
+    rows.append(f"{'total':<8} {totals['groups']:>6} {totals['gates']:>5} {totals['flops']:>5} {totals['taken']:>5} "
                 f"{totals['area']:>8.2f}")
     return "\n".join(rows) + "\n"
 
@@ -380,6 +418,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--routed", required=True, help="DEF of the placed or routed layout")
     parser.add_argument("--spares", required=True, help="spare cell list of the layout flow (csv)")
+    parser.add_argument("--changes", help="change list of a fix in metal: the spares it took and their pins (csv)")
     parser.add_argument("--report", help="file for the table of spares by region")
     args = parser.parse_args()
 
@@ -395,14 +434,20 @@ def main():
             raise CheckError(f"no LEF for {missing[:5]}")
         layout = Layout(design, macros)
         groups = spare_groups(layout)
+        used, pins = read_change_list(args.changes) if args.changes else (set(), {})
+        # Inputs of a taken gate that the change list leaves on the tie net, such as an XOR's B held low
+        layout.kept_tie_pins = {(inst, pin) for inst in used for pin in layout.pins(inst, "INPUT")
+                                if (inst, pin) not in pins}
 
         check_placement(report, layout, spares, row_orients(args.routed))
         check_groups(report, layout, groups, wanted)
-        check_gates(report, layout, groups, wanted)
-        check_flops(report, layout, groups, wanted)
+        if args.changes:
+            check_used(report, layout, spares, used, pins)
+        check_gates(report, layout, groups, wanted, used)
+        check_flops(report, layout, groups, wanted, used)
         check_revision(report, layout)
 
-        table = region_table(layout, groups, wanted["regions"])
+        table = region_table(layout, groups, wanted["regions"], used)
         print(table, end="")
         if args.report:
             with open(args.report, "w") as handle:

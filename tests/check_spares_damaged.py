@@ -51,10 +51,15 @@ def shift_cell(text, name, dx):
     return re.sub(pattern, lambda match: match.group(1) + str(int(match.group(2)) + dx), text, count=1, flags=re.M)
 
 
+TAKEN = set()
+
+
 def first_spare(text, kind, flop_group=False):
-    """A spare cell of the given kind, from a group with a flop if asked."""
+    """A spare cell of the given kind that no fix has taken, from a group with a flop if asked."""
     names = re.findall(rf"^\s*- (spare_\w+?_\d+)_{kind} ", text, re.M)
     for prefix in names:
+        if f"{prefix}_{kind}" in TAKEN:
+            continue
         if not flop_group or re.search(rf"^\s*- {prefix}_flop ", text, re.M):
             return f"{prefix}_{kind}"
     raise RuntimeError(f"no spare {kind}")
@@ -116,13 +121,26 @@ def flop_off_chain(text):
     return head + nets + tail, f"spares.flop.{flop}"
 
 
+def taken_gate_unlisted(text):
+    """A gate that a fix took is left out of the change list: the check must see a spare in use that is not listed."""
+    if not CHANGES:
+        raise RuntimeError("no change list")
+    gate = next(name for name in sorted(TAKEN) if not name.endswith("_flop"))
+    lines = [line for line in CHANGES.splitlines(keepends=True) if f",{gate}," not in line]
+    return text, "spares.gate_inputs", "".join(lines)
+
+
 DAMAGES = [spare_removed, spare_moved, input_on_functional_net, output_connected, revision_pair_apart, flop_off_chain]
+CHANGE_DAMAGES = [taken_gate_unlisted]
+CHANGES = ""
 
 
 # RUNS
 
-def run(settings, routed, spares):
+def run(settings, routed, spares, changes=None):
     command = [sys.executable, str(CHECK), "--settings", settings, "--routed", routed, "--spares", spares]
+    if changes:
+        command += ["--changes", changes]
     result = subprocess.run(command, capture_output=True, text=True)
     found = {match.group(2): (match.group(1), match.group(3))
              for match in re.finditer(r"^(PASS|FAIL) (\S+): (.*)$", result.stdout, re.M)}
@@ -134,7 +152,13 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--routed", required=True, help="DEF of the routed layout")
     parser.add_argument("--spares", required=True, help="spare cell list of the layout flow (csv)")
+    parser.add_argument("--changes", help="change list of a fix in metal (csv)")
     args = parser.parse_args()
+
+    global CHANGES
+    if args.changes:
+        CHANGES = Path(args.changes).read_text()
+        TAKEN.update(re.findall(r"^use,(\S+?),", CHANGES, re.M))
 
     passed = failed = 0
 
@@ -147,23 +171,27 @@ def main():
     # An item that already fails on the intact layout proves nothing when its damage fails it, so each damage needs
     # its item to pass there first.
     routed = Path(args.routed).read_text()
-    _, intact = run(args.settings, args.routed, args.spares)
+    _, intact = run(args.settings, args.routed, args.spares, args.changes)
     failing = sorted(name for name, (state, _) in intact.items() if state == "FAIL")
     print(f"NOTE intact layout: {len(intact) - len(failing)} items pass, failing: {', '.join(failing) or 'none'}")
     with tempfile.TemporaryDirectory() as scratch:
-        for damage in DAMAGES:
+        for damage in DAMAGES + (CHANGE_DAMAGES if args.changes else []):
+            changes = args.changes
             try:
-                text, item = damage(routed)
+                text, item, *damaged_changes = damage(routed)
             except (RuntimeError, AttributeError) as error:
                 expect(f"damaged.{damage.__name__}", False, f"the damage could not be made: {error}")
                 continue
-            if text == routed:
+            if damaged_changes:
+                changes = str(Path(scratch) / f"{damage.__name__}.csv")
+                Path(changes).write_text(damaged_changes[0])
+            if text == routed and not damaged_changes:
                 expect(f"damaged.{damage.__name__}", False, "the damage found nothing to change")
                 continue
             before = intact.get(item, ("missing", ""))[0]
             path = Path(scratch) / f"{damage.__name__}.def"
             path.write_text(text)
-            code, found = run(args.settings, str(path), args.spares)
+            code, found = run(args.settings, str(path), args.spares, changes)
             state, detail = found.get(item, ("missing", ""))
             expect(f"damaged.{damage.__name__}", before == "PASS" and code != 0 and state == "FAIL",
                    f"{item} {before} intact, {state} damaged: {detail[:140]}")
