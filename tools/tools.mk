@@ -85,7 +85,8 @@ $(EQ_DIR)/layout/pass: $(EQ_DIR)/layout/inputs.stamp
 include tools/sim_checks.mk
 
 # The netlist of the metal-only ECO against the RTL of release 1.2. It derives from the base synthesis, whose
-# stages guide the search.
+# stages guide the search. The run is made before the routing of the fix and its exit code kept; only exit 0 makes
+# the pass file, which the own checks of release 1.2 ask for.
 eq-eco: $(EQ_DIR)/eco/pass
 
 $(EQ_DIR)/eco/inputs.stamp: $(ECO_DIR)/1_edit.odb $(ECO_SRC)/stamp FORCE
@@ -93,10 +94,13 @@ $(EQ_DIR)/eco/inputs.stamp: $(ECO_DIR)/1_edit.odb $(ECO_SRC)/stamp FORCE
 	@$(STAMP) $@ "lanes $(LANES) $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)" \
 	  tools/equiv.sh $(ECO_DIR)/1_edit.v $(ECO_RTL_FILES)
 
-$(EQ_DIR)/eco/pass: $(EQ_DIR)/eco/inputs.stamp
-	rm -f $@
+$(EQ_DIR)/eco/exit_code: $(EQ_DIR)/eco/inputs.stamp
+	rm -f $@ $(EQ_DIR)/eco/pass
 	tools/equiv.sh $(ECO_DIR)/1_edit.v $(SYNTH_DIR)/stages $(EQ_DIR)/eco $(LANES) $(ECO_RTL_FILES) \
-	  > $(EQ_DIR)/eco/run.log 2>&1 \
-	  || { tail -n 5 $(EQ_DIR)/eco/run.log; exit 1; }
-	@grep "Verdict" $(EQ_DIR)/eco/run.log
+	  > $(EQ_DIR)/eco/run.log 2>&1; echo $$? > $@
+	@grep "Verdict" $(EQ_DIR)/eco/run.log || tail -n 5 $(EQ_DIR)/eco/run.log
+
+$(EQ_DIR)/eco/pass: $(EQ_DIR)/eco/exit_code
+	@test "$$(cat $<)" = 0 || { echo "FAIL equivalence of the ECO netlist: exit $$(cat $<)"; \
+	  grep "Verdict" $(EQ_DIR)/eco/run.log; exit 1; }
 	touch $@
