@@ -47,12 +47,12 @@ eco-change-list: $(PNR_DIR)/final.odb
 # Edit: the base layout's digest is checked, the change list applied to the netlist, and the touched nets' wires
 # removed where they lose a pin. Route: the touched nets are routed with every other wire held, and spliced into
 # the edited DEF. Finish: database, netlist, parasitics, the flow's timing reports and the GDS.
-$(ECO_DIR)/1_edit.stamp: FORCE
+$(ECO_DIR)/1_edit.stamp: $(PNR_DIR)/final.odb FORCE
 	@mkdir -p $(ECO_DIR)
 	@$(STAMP) $@ "$(PNR_VERSION)" $(PNR_DIR)/final.def $(ECO_FIX)/change_list.csv $(ECO_FIX)/base_final_def.sha256 \
 	  $(ECO_FIX)/change_list.py $(FLOW_COMMON) flow/metal_eco_edit.tcl
 
-$(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.stamp | $(PNR_DIR)/final.odb
+$(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.stamp
 	$(ECO_CHANGE_LIST) --out $(ECO_DIR)/change_list.csv
 	@cmp -s $(ECO_DIR)/change_list.csv $(ECO_FIX)/change_list.csv \
 	  || { echo "FAIL the committed change list differs from the one made from the base layout"; exit 1; }
@@ -63,19 +63,26 @@ $(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.stamp | $(PNR_DIR)/final.odb
 
 $(ECO_DIR)/1_edit.v $(ECO_DIR)/1_edit.def $(ECO_DIR)/touched_nets.txt: $(ECO_DIR)/1_edit.odb
 
-# No wire is drawn before the changed netlist is proved equal to the RTL of release 1.2.
+# No wire is drawn before the equivalence check of the changed netlist with the RTL of release 1.2 has run. Its
+# verdict is held by the own check eq-eco.
 $(ECO_DIR)/2_route.stamp: $(ECO_DIR)/1_edit.stamp FORCE
 	@$(STAMP) $@ "$(PNR_VERSION)" $< $(ECO_DESIGN) $(ECO_FIX)/rtl.patch flow/settings.tcl flow/metal_eco_route.tcl \
 	  scripts/metal_eco_splice.py
 
-$(ECO_DIR)/final.def: $(ECO_DIR)/2_route.stamp $(EQ_DIR)/eco/pass | $(ECO_DIR)/1_edit.odb
+$(ECO_DIR)/final.def: $(ECO_DIR)/2_route.stamp $(EQ_DIR)/eco/exit_code | $(ECO_DIR)/1_edit.odb
 	$(ECO_ENV) $(PNR_RUN) flow/metal_eco_route.tcl > $(ECO_DIR)/2_route.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/2_route.log; exit 1; }
 	@grep "^ECO\|DRT-0199" $(ECO_DIR)/2_route.log | tail -n 3
 	$(PYTHON) scripts/metal_eco_splice.py --edited $(ECO_DIR)/1_edit.def --routed $(ECO_DIR)/2_route_scratch.def \
 	  --touched $(ECO_DIR)/touched_nets.txt --out $@
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/final.def flow/metal_eco_database.tcl flow/metal_eco_finish.tcl
+# Parasitics by OpenROAD's extractor, which agrees with sign-off's timing where the router's own did not (run 011).
+$(ECO_DIR)/final.spef: $(ECO_DIR)/final.def flow/extract.tcl flow/settings.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.partial openroad -no_init -no_splash -exit flow/extract.tcl > $(ECO_DIR)/3_extract.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/3_extract.log; rm -f $@.partial; exit 1; }
+	@mv $@.partial $@
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.def $(ECO_DIR)/final.spef flow/metal_eco_database.tcl flow/metal_eco_finish.tcl
 	$(ECO_ENV) $(PNR_RUN) flow/metal_eco_database.tcl > $(ECO_DIR)/3_database.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/3_database.log; exit 1; }
 	$(ECO_ENV) DB_IN=$@ $(PNR_RUN) flow/metal_eco_finish.tcl \
@@ -85,7 +92,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.def flow/metal_eco_database.tcl flow/meta
 # The finish times two corners and two modes, so it takes more threads.
 $(ECO_DIR)/final.odb: THREADS = 8
 
-$(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+$(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
 
 $(ECO_DIR)/final.stream: $(PNR_DIR)/final.odb
 	cp $(PNR_DIR)/final.stream $@

@@ -26,8 +26,7 @@ write_verilog -remove_cells $physical_masters $eco_dir/final.v
 
 # REPORTS
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/final.spef
+# The parasitics come from the extraction stage, which sign-off's timing agrees with.
 read_spef $eco_dir/final.spef
 set ::clock_tree_built 1
 read_constraints
