@@ -2,7 +2,7 @@ CHANNELS = 8
 REFERENCES = 64
 SEGMENTS = 32
 LANES = 8
-REVISION = 0x02
+REVISION = 0x03
 
 DISTANCE_BITS = 19
 MAX_DISTANCE = CHANNELS * 255 * 255
@@ -84,8 +84,8 @@ def id_value(lanes=LANES):
     return 0x4B4E0000 | (lanes << 8) | REVISION
 
 
-def status_value(scores, busy):
-    return (int(bool(busy)) << 16) | (scores & 0xFFFF)
+def status_value(scores, busy, flagged=False):
+    return (int(bool(flagged)) << 17) | (int(bool(busy)) << 16) | (scores & 0xFFFF)
 
 
 def segment_address(segment):
@@ -139,6 +139,8 @@ class Scorer:
 
     Reference bytes that were never written are unknown, and a read of a half with an unknown byte
     returns None. STATUS depends on timing, so the caller sets scores and busy before reading it.
+    FLAGGED reports every flagged score once: a STATUS read returns it and clears it, unless the caller says that
+    the master did not take the read data, in which case the next STATUS read reports it again.
     """
 
     def __init__(self, lanes=LANES):
@@ -148,9 +150,17 @@ class Scorer:
         self.segments = [SEGMENT_RESET] * SEGMENTS
         self.scores = 0
         self.busy = False
+        self.flagged = False
 
     def reset_register_port(self):
+        """SEGMENT registers return to their reset values. FLAGGED is core state and stays."""
         self.segments = [SEGMENT_RESET] * SEGMENTS
+
+    def reset_core(self):
+        """Flagged scores that no STATUS read has reported are dropped."""
+        self.scores = 0
+        self.busy = False
+        self.flagged = False
 
     def write(self, address, data, strobe=0xF):
         """Return the write response."""
@@ -166,15 +176,19 @@ class Scorer:
         self.known_bytes[segment][reference] |= (strobe & 0xF) << (4 * half)
         return OKAY
 
-    def read(self, address):
-        """Return (response, data). Data is None for a reference half with an unknown byte."""
+    def read(self, address, taken=True):
+        """Return (response, data). Data is None for a reference half with an unknown byte. A STATUS read whose data
+        the master does not take (taken False, a register-port reset ended it) leaves FLAGGED as it was."""
         target = decode_address(address)
         if target is None:
             return SLVERR, 0
         if target[0] == "id":
             return OKAY, id_value(self.lanes)
         if target[0] == "status":
-            return OKAY, status_value(self.scores, self.busy)
+            value = status_value(self.scores, self.busy, self.flagged)
+            if taken:
+                self.flagged = False
+            return OKAY, value
         if target[0] == "segment":
             return OKAY, self.segments[target[1]]
         _, segment, reference, half = target
@@ -194,4 +208,5 @@ class Scorer:
             raise ValueError(f"segment {segment} has reference bytes that were never written")
         threshold, k = segment_fields(self.segments[segment])
         dist, flag = score(pixel, self.references[segment], k, threshold)
+        self.flagged = self.flagged or bool(flag)
         return dist, flag, segment

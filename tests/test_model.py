@@ -133,9 +133,9 @@ def test_address_map():
 
 def test_register_port():
     scorer = model.Scorer()
-    check(model.id_value() == 0x4B4E_0802, "ID is not 0x4B4E0802")
-    check(model.id_value(4) == 0x4B4E_0402, "ID at four lanes is not 0x4B4E0402")
-    check(scorer.read(0x0000) == (model.OKAY, 0x4B4E_0802), "ID read is wrong")
+    check(model.id_value() == 0x4B4E_0803, "ID is not 0x4B4E0803")
+    check(model.id_value(4) == 0x4B4E_0403, "ID at four lanes is not 0x4B4E0403")
+    check(scorer.read(0x0000) == (model.OKAY, 0x4B4E_0803), "ID read is wrong")
     check(scorer.write(0x0000, 0) == model.SLVERR, "a write to ID is not SLVERR")
     check(scorer.write(0x0004, 0) == model.SLVERR, "a write to STATUS is not SLVERR")
     check(scorer.read(0x0006) == (model.SLVERR, 0), "a misaligned read is not SLVERR with zero data")
@@ -170,6 +170,22 @@ def test_register_port():
         check(False, "a segment with unwritten references is scored")
     except ValueError:
         pass
+
+    # FLAGGED: reported once, kept over a dropped read and a register-port reset, dropped by a core reset
+    scorer.scores = 0
+    scorer.busy = False
+    scorer.read(0x0004)
+    scorer.write(model.segment_address(5), model.segment_value(7, 1))
+    check(scorer.score_pixel(0, 5)[1] == 1, "the flagged pixel is not flagged")
+    check(scorer.read(0x0006) == (model.SLVERR, 0), "a misaligned read is not SLVERR with zero data")
+    check(scorer.read(0x0004, taken=False) == (model.OKAY, 1 << 17), "STATUS does not report FLAGGED")
+    scorer.reset_register_port()
+    check(scorer.read(0x0004) == (model.OKAY, 1 << 17), "a dropped STATUS read or a port reset loses FLAGGED")
+    check(scorer.read(0x0004) == (model.OKAY, 0), "FLAGGED is reported twice")
+    scorer.write(model.segment_address(5), model.segment_value(7, 1))
+    scorer.score_pixel(0, 5)
+    scorer.reset_core()
+    check(scorer.read(0x0004) == (model.OKAY, 0), "FLAGGED survives a core reset")
 
 
 # GENERATED CASES
