@@ -21,7 +21,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(DESIGN_FILES),$(sort $(wildcard rtl/
 FUNC_SDC := constraints/knn_scorer_func.sdc
 STAMP    := scripts/content_stamp.sh
 
-.PHONY: synth eq eq-layout eq-eco FORCE
+.PHONY: synth eq eq-layout eq-eco eq-eco-synth FORCE
 FORCE:
 
 # SYNTHESIS
@@ -104,3 +104,7 @@ $(EQ_DIR)/eco/pass: $(EQ_DIR)/eco/exit_code
 	@test "$$(cat $<)" = 0 || { echo "FAIL equivalence of the ECO netlist: exit $$(cat $<)"; \
 	  grep "Verdict" $(EQ_DIR)/eco/run.log; exit 1; }
 	touch $@
+
+# The release 1.2 synthesis against its RTL, with the stages of that synthesis
+eq-eco-synth: $(ECO_SRC)/stamp
+	@$(MAKE) --no-print-directory eq SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eq_synth RTL_FILES="$(ECO_RTL_FILES)"
