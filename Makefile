@@ -25,6 +25,7 @@ ifeq ($(LAYOUT),eco)
   RESET_X_RTL     = $(ECO_RTL_FILES)
 else ifeq ($(LAYOUT),base)
   SIGNOFF_CONFIG := signoff/knn_scorer.toml
+  VIEWS_DIR      := build/views_base
 else ifeq ($(LAYOUT),respin)
   SYNTH_DIR      := build/respin/synth
   PNR_DIR        := build/respin/pnr
@@ -57,7 +58,7 @@ cases:
 # Each own check is followed by its test on damaged inputs, which must fail it.
 OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-reset-x check-spares views \
   check-floorplan-damaged check-place-damaged check-layout-damaged check-scan-damaged check-reset-x-damaged \
-  check-spares-damaged check-views-damaged check-reports-damaged $(if $(filter eco,$(LAYOUT)),eq-eco)
+  check-spares-damaged check-views-damaged check-reports-damaged $(if $(filter eco,$(LAYOUT)),eq-eco eq-eco-synth check-eco-lef)
 
 signoff: $(SIGNOFF_INPUTS)
 	@test -n "$(SIGNOFF_CONFIG)" || { echo "the respin layout is not a release and has no sign-off"; exit 1; }

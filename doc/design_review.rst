@@ -105,4 +105,36 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
        (five, from three), the core's in-reset indicator two copies, and the read data one reset replica for each
        nibble, since synthesis folds the reset into each term of the read select.
      - The flop fanout report and ``make check-layout``: most loads 21 in run 010.
+   * - R10
+     - Firmware cannot tell after a swath whether any pixel was flagged, because scores go to the defect merger
+       alone. The base layers of release 1.1 are made, so a fix must be made in metal and vias.
+     - medium
+     - RTL change after freeze (release 1.2), as a patch of the frozen RTL: ``STATUS.FLAGGED``, read-to-clear, in
+       ``knn_flagged``, built from 20 spare cells. Revision 0x03.
+     - ``test=traffic``, ``test=core_reset`` and ``test=axi_reset`` of the release 1.2 bench, which models
+       ``FLAGGED`` at every ``STATUS`` read and checks at the pins that no flagged score is lost or reported twice.
+   * - R11
+     - A read-to-clear bit cleared at the read's handshake edge loses its flags when a register-port reset drops
+       the response before the master takes it, or falls on the handshake edge itself.
+     - medium
+     - ``pending`` (an ``aclk`` spare flop) holds what a read reported until ``rvalid`` and ``rready`` meet, and the
+       next ``STATUS`` read reports it again. Only a core reset clears it.
+     - ``test=axi_reset``: a ``STATUS`` read handshaken on edge A, one whose data is held over the reset, with and
+       without a new flagged score, and one whose data is taken on edge A.
+   * - R12
+     - ``status_taken`` is an ``aclk`` level over two ``clk`` edges. Clearing ``seen`` at both loses the score of
+       edge H-2, which the read must report, and at neither reports the score of edge H-1 twice.
+     - high
+     - ``taken_before`` (a ``clk`` spare flop) delays the level by one ``clk`` edge, and ``seen`` clears only where
+       both are set, at the handshake edge.
+     - ``test=traffic``: a ``STATUS`` read against a flagged score at every phase, which covers scores at H-2, H-1
+       and H; the count of each phase is printed.
+   * - R13
+     - The flow's margins report read lane 5's L2 path at +28.5 ps where sign-off read +34.3 ps (run 010), and
+       the ECO is judged on the flow's timing.
+     - medium
+     - Same path, netlist, constraints and corner: only the extraction differed. The router's extractor gives
+       +28.5 ps and OpenROAD's, set up as sign-off's, +34.3 ps. The ECO's parasitics now come from OpenROAD's
+       extractor. The base stages keep theirs, so that they rebuild the released layout exactly.
+     - Run 011: the worst ten paths of release 1.2 by both extractions and by sign-off.
 

@@ -197,7 +197,7 @@ check-place-damaged: $(PNR_DIR)/4_place.odb
 # Each timing model, one a mode and corner, is written from the final database in a session of its own, and each
 # mode's integrator constraints in one more, the functional one with the abstract. The netlist, parasitics and GDS
 # are copies of the layout's own.
-VIEWS_DIR      := build/views
+VIEWS_DIR      ?= build/views
 VIEWS_RUN      := $(VIEWS_DIR)/run
 VIEW_CORNERS   := SS TT FF
 VIEW_FUNC_SDC  := $(VIEWS_RUN)/knn_scorer_func_model.sdc

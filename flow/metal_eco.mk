@@ -102,3 +102,35 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.stream flow/gds.py
 	  -r flow/gds.py > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; rm -f $(ECO_DIR)/final.partial.gds; exit 1; }
 	@mv $(ECO_DIR)/final.partial.gds $@
 	@grep "^GDS" $(ECO_DIR)/gds.log
+
+# TIMING OF THE FIX
+
+# The FLAGGED paths at SS and FF, and the worst ten setup paths at SS, on the ECO's parasitics, on the router's
+# own extraction and, after a sign-off run, on sign-off's.
+.PHONY: eco-timing
+
+ECO_SIGNOFF_DIR := build/signoff/knn_scorer-eco
+
+eco-timing: $(ECO_DIR)/final.odb scripts/eco_timing.tcl
+	@for corner in SS FF; do \
+	  LAYOUT_NETLIST=$(ECO_DIR)/final.v SDC_FILE=$(FUNC_SDC) CORNER=$$corner REPORT=$(ECO_DIR)/reports/eco_timing_$$corner.rpt \
+	    SPEF_FILES="$(ECO_DIR)/final.spef $(ECO_DIR)/reports/router.spef $$(ls $(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef 2>/dev/null)" \
+	    sta -no_init -no_splash -threads 2 -exit scripts/eco_timing.tcl > $(ECO_DIR)/reports/eco_timing_$$corner.log 2>&1 \
+	    || { grep -v "^Warning" $(ECO_DIR)/reports/eco_timing_$$corner.log | tail -n 20; exit 1; }; \
+	  grep "^ECO" $(ECO_DIR)/reports/eco_timing_$$corner.log; \
+	done
+
+# ABSTRACT
+
+# A fix in metal and vias leaves the macro's outline, pins and blockages as they were, so its abstract must equal
+# the one of the base layout, written by the same stage.
+.PHONY: check-eco-lef
+
+ifeq ($(LAYOUT),eco)
+build/views_base/knn_scorer.lef: $(PNR_DIR)/final.odb
+	@$(MAKE) --no-print-directory LAYOUT=base build/views_base/knn_scorer.lef
+endif
+
+check-eco-lef: $(VIEWS_DIR)/knn_scorer.lef build/views_base/knn_scorer.lef
+	@if cmp -s $^; then echo "PASS the abstract of the fix equals the base layout's ($$(sha256sum < $< | cut -c1-16))"; \
+	else echo "FAIL the abstract of the fix differs from the base layout's"; diff $^ | head -n 20; exit 1; fi

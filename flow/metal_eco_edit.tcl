@@ -50,7 +50,16 @@ close $handle
 # Every spare named is checked to be the one listed, at its place, before anything changes.
 set used {}
 set changes {}
+set renames {}
 foreach row $rows {
+  if {[dict get $row action] eq "rename"} {
+    set old_net [dict get $row old_net]
+    if {![dict exists $net_of $old_net] || [dict exists $net_of [dict get $row new_net]]} {
+      error "net $old_net cannot be renamed [dict get $row new_net]"
+    }
+    lappend renames [list $old_net [dict get $row new_net]]
+    continue
+  }
   set name [dict get $row instance]
   if {![dict exists $inst_of $name]} {
     error "no instance $name"
@@ -83,6 +92,18 @@ foreach row $rows {
       error "unknown action [dict get $row action] for $name"
     }
   }
+}
+
+# RENAME
+
+# A net renamed keeps its pins and wires, and is found by its new name from here on. The database holds bus brackets
+# of a name escaped, as synthesis wrote them.
+foreach rename $renames {
+  lassign $rename old_net new_net
+  set net [dict get $net_of $old_net]
+  $net rename [string map [list "\[" "\\\[" "\]" "\\\]"] $new_net]
+  dict unset net_of $old_net
+  dict set net_of $new_net $net
 }
 
 # CUT AND CONNECT

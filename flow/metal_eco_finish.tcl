@@ -33,3 +33,7 @@ read_constraints
 set report_stage 9_metal_eco
 set ::env(RESULTS_DIR) $eco_dir
 source [file join [file dirname [info script]] reports.tcl]
+
+# The router's own extraction, written beside for the comparison with sign-off's timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/reports/router.spef

@@ -38,10 +38,12 @@ READ_DATA_17 = r"u_regport\.g_read_data\[4\]\.data\[1\]\$"
 GATES = [
     ("status_taken", "nor2", {"A": "READ_TAKEN_N", "B": "READ_STATUS_N", "Y": "flagged_status_taken"},
      "a STATUS read is taken and not yet handshaken"),
-    ("status_taken_delay", "xor2", {"A": "flagged_status_taken", "Y": "flagged_status_taken_delay"},
-     "a buffer (B stays tied low) that holds the aclk to clk paths of status_taken at the fast corner"),
-    ("status_taken_late", "xor2", {"A": "flagged_status_taken_delay", "Y": "flagged_status_taken_late"},
-     "a second such buffer"),
+    ("status_taken_delay", "nand2", {"A": "flagged_status_taken", "B": "flagged_status_taken",
+                                     "Y": "flagged_status_taken_delay"},
+     "an inverter of both inputs, which with the next gate holds the aclk to clk paths of status_taken at FF"),
+    ("status_taken_late", "nor2", {"A": "flagged_status_taken_delay", "B": "flagged_status_taken_delay",
+                                   "Y": "flagged_status_taken_late"},
+     "the second inverter of the pair"),
     ("taken_before", "flop_clk", {"D": "flagged_status_taken_late", "QN": "flagged_taken_before_n"},
      "status_taken one clk edge later"),
     ("taken_before_true", "inv", {"A": "flagged_taken_before_n", "Y": "flagged_taken_before"},
@@ -286,7 +288,8 @@ def main():
                  "new_net": "flagged_read_data_17", "purpose": "read data bit 17 takes STATUS.FLAGGED"})
 
     # The gate that reads a revision bit moves from one tie cell's net to the other's. Each tie cell keeps its net,
-    # so that a net of the base layout never changes its value.
+    # so that a net of the base layout never changes its value, and the net that the bit is now read from takes the
+    # name that synthesis gives a bit read from that cell.
     for bit, side in REVISION_BITS.items():
         cells = {"high": (f"u_regport.u_revision.g_bit[{bit}].u_high", "H"),
                  "low": (f"u_regport.u_revision.g_bit[{bit}].u_low", "L")}
@@ -297,8 +300,11 @@ def main():
         if not readers or target_net is None or layout.sinks.get(target_net):
             print(f"FAIL change list: revision bit {bit} is not read from its {other} cell alone")
             return 1
+        bit_name = f"u_regport.u_revision.g_bit[{bit}].{side}"
+        rows.append({"action": "rename", "instance": "", "pin": "", "old_net": target_net, "new_net": bit_name,
+                     "purpose": f"revision bit {bit}: the {side} tie cell's net"})
         for inst, pin in readers:
-            rows.append({"action": "connect", "instance": inst, "pin": pin, "old_net": bit_net, "new_net": target_net,
+            rows.append({"action": "connect", "instance": inst, "pin": pin, "old_net": bit_net, "new_net": bit_name,
                          "purpose": f"revision bit {bit}: read from the {side} tie cell"})
 
     with open(args.out, "w", newline="") as handle:
