@@ -98,6 +98,8 @@ def read_change_list(path):
             used.add(row["instance"])
         elif row.get("action") == "connect":
             pins[(row["instance"], row["pin"])] = row["new_net"] or None
+        elif row.get("action") == "rename":
+            continue
         else:
             raise CheckError(f"{path}:{line}: unknown action {row.get('action')}")
     if not used:

@@ -22,6 +22,7 @@ foreach macro $macro_masters {
 read_verilog $::env(LAYOUT_NETLIST)
 link_design knn_scorer
 set report [open $::env(REPORT) w]
+set worst_ends {}
 
 foreach spef $::env(SPEF_FILES) {
   read_spef $spef
@@ -50,9 +51,18 @@ foreach spef $::env(SPEF_FILES) {
 
   # WORST PATHS
 
-  foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+  # The ten worst setup endpoints on the first parasitics, and the slack at the same endpoints on each of them
+  if {![llength $worst_ends]} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    foreach path [lrange [lsort -real -command {apply {{a b} {
+        expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0 9] {
+      lappend worst_ends [get_full_name [get_property $path endpoint]]
+    }
+  }
+  foreach end $worst_ends {
+    set path [lindex [find_timing_paths -path_delay max -to [get_pins $end] -group_path_count 1] 0]
     puts $report [format "WORST %s setup %8.1f %s -> %s" $corner [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      [get_full_name [get_property $path startpoint]] $end]
   }
 }
 close $report
