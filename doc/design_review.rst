@@ -137,4 +137,12 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
        +28.5 ps and OpenROAD's, set up as sign-off's, +34.3 ps. The ECO's parasitics now come from OpenROAD's
        extractor. The base stages keep theirs, so that they rebuild the released layout exactly.
      - Run 011: the worst ten paths of release 1.2 by both extractions and by sign-off.
+   * - R14
+     - The ``status_taken`` paths from the register port's gated ``aclk`` flops to the ``clk`` spare flops met
+       hold at FF by 1.1 and 2.9 ps in the first layout of the fix, because those flops sit about 70 ps later on
+       their tree and the paths between the clocks carry 28 ps of hold uncertainty.
+     - medium
+     - Two more spare gates, a NAND2 and a NOR2 with joined inputs, delay ``status_taken`` on its way to the
+       ``clk`` flops.
+     - Run 011: the FLAGGED paths' hold at FF in ``make eco-timing``, and sign-off's hold at FF.
 

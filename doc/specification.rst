@@ -164,7 +164,8 @@ the read data register of bit 17 beside that nibble's reset, gated by the reset 
 
 The paths from ``status_taken`` (``aclk``) to ``seen`` and ``taken_before`` (``clk``) are timed as synchronous like
 every path between the clocks. Their launching flops sit behind the register port's access clock gate, about 70 ps
-earlier than the ``clk`` sinks at FF, so the fix passes ``status_taken`` through two buffers to hold them.
+earlier than the ``clk`` sinks at FF, and the first layout of the fix held them by 1.1 ps. The fix therefore passes
+``status_taken`` through a NAND2 and a NOR2, each with its inputs joined, on the way to the ``clk`` flops.
 
 Clocks
 ------
@@ -299,7 +300,8 @@ Each cell is named ``spare_REGION_GROUP_KIND`` (``spare_lane3_1_nand2``, ``spare
 ``spare_REGION_GROUP_low``, so that a fix finds the nearest spare of a kind by name and place. The flow writes the
 list of spares with their places to ``spare_cells.csv`` beside the placed layout.
 
-Release 1.2 takes 20 spares for ``FLAGGED`` (17 gates and 3 flops), in metal and vias alone:
+Release 1.2 takes 20 spares for ``FLAGGED`` (17 gates and 3 flops), in metal and vias alone. The list by name is
+in the record of run 011.
 
 .. list-table::
    :header-rows: 1
@@ -308,11 +310,12 @@ Release 1.2 takes 20 spares for ``FLAGGED`` (17 gates and 3 flops), in metal and
      - Taken
      - Cells
    * - Register port
-     - 10
-     - status decode, the read handshake, ``pending`` (``aclk`` flop) and its logic, the read data bit
+     - 11
+     - ``status_taken`` and the two gates that delay it, ``seen_or_new``, the read handshake, ``pending``
+       (``aclk`` flop) and part of its logic, the read data bit
    * - East strip
-     - 9
-     - ``seen`` (``clk`` flop) and its logic, ``FLAGGED``, the two buffers of ``status_taken``
+     - 8
+     - ``seen`` (``clk`` flop) and its logic, the rest of ``pending``'s logic, ``FLAGGED``
    * - Lane 3
      - 1
      - ``taken_before`` (``clk`` flop)
@@ -320,8 +323,10 @@ Release 1.2 takes 20 spares for ``FLAGGED`` (17 gates and 3 flops), in metal and
 Each gate takes the nearest free spare of its kind to the cells that it joins, the drivers of the signals it reads
 and the spares already taken for its other nets. The register port has both ``aclk`` flops and the east strip one
 of the ``clk`` flops, and lane 3 holds the nearest other one. A group whose tie net runs above M4 is not used,
-because cutting its inputs off the tie net would change one more mask. The change list, in
-``eco/flagged/change_list.csv``, is generated from the release 1.1 layout by ``eco/flagged/change_list.py``.
+because cutting its inputs off the tie net would change one more mask. No gate of the fix keeps an input on a
+tie net. The revision moves to 0x03 by moving the gate that reads bit 0 from the low tie cell's net to the high
+one's, which takes the name that synthesis gives such a net. The change list, in ``eco/flagged/change_list.csv``,
+is generated from the release 1.1 layout by ``eco/flagged/change_list.py``.
 
 Revision cells
 ~~~~~~~~~~~~~~

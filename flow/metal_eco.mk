@@ -123,7 +123,9 @@ eco-timing: $(ECO_DIR)/final.odb scripts/eco_timing.tcl
 # ABSTRACT
 
 # A fix in metal and vias leaves the macro's outline, pins and blockages as they were, so its abstract must equal
-# the one of the base layout, written by the same stage.
+# the one of the base layout, written by the same stage. The two list the pins in different orders, because the
+# fix's database is read from its DEF, so the comparison takes each pin as a whole. It must fail on a copy with one
+# pin shape moved.
 .PHONY: check-eco-lef
 
 ifeq ($(LAYOUT),eco)
@@ -131,6 +133,11 @@ build/views_base/knn_scorer.lef: $(PNR_DIR)/final.odb
 	@$(MAKE) --no-print-directory LAYOUT=base build/views_base/knn_scorer.lef
 endif
 
-check-eco-lef: $(VIEWS_DIR)/knn_scorer.lef build/views_base/knn_scorer.lef
-	@if cmp -s $^; then echo "PASS the abstract of the fix equals the base layout's ($$(sha256sum < $< | cut -c1-16))"; \
-	else echo "FAIL the abstract of the fix differs from the base layout's"; diff $^ | head -n 20; exit 1; fi
+check-eco-lef: $(VIEWS_DIR)/knn_scorer.lef build/views_base/knn_scorer.lef scripts/compare_lef.py
+	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/knn_scorer.lef build/views_base/knn_scorer.lef
+	@$(PYTHON) -c "import re; text = open('$(VIEWS_DIR)/knn_scorer.lef').read(); \
+	  open('$(ECO_DIR)/damaged.lef', 'w').write(re.sub(r'(RECT\s+)(\d+\.\d+)', \
+	  lambda match: match.group(1) + '%.3f' % (float(match.group(2)) + 0.054), text, count=1))"
+	@if $(PYTHON) scripts/compare_lef.py $(ECO_DIR)/damaged.lef build/views_base/knn_scorer.lef > /dev/null; then \
+	  echo "FAIL the abstract comparison passes a copy with one pin shape moved by a site"; exit 1; \
+	else echo "PASS the abstract comparison fails a copy with one pin shape moved by a site"; fi

@@ -19,49 +19,53 @@ flop outputs). The picture is made by `make doc/layout.png` from the routed layo
 
 ## Status
 
-Release 1.1 is the layout of run 010, built from commit 1bd5678 by `make signoff` from an empty `build/`. On
-it, `signoff run signoff/knn_scorer.toml` gave **SIGNOFF PASS** (29 checks passed, 5 with nothing to judge), `signoff
-run signoff/knn_scorer.toml --release` gave **SIGNOFF PASS**, and the project's own checks passed 15 of 15. The ID
-register reads revision 0x02. Run records are in [runs/](runs/runs.rst).
+Release 1.2 is the layout of run 011, built from commit 5861a95 by `make signoff` from an empty `build/`: the
+release 1.1 layout, rebuilt and checked against its released digest, with `STATUS.FLAGGED` and revision 0x03 made in
+metal and vias alone (M1 to M4 and V1 to V3) from 20 of its spare cells. No cell was added, removed, resized or
+moved. On it, `signoff run signoff/knn_scorer_eco.toml` gave SIGNOFF_RESULT, and `signoff run
+signoff/knn_scorer_eco.toml --release` gave RELEASE_RESULT. The project's own checks passed OWN_RESULT. Run records
+are in [runs/](runs/runs.rst).
 
-Release 1.0 is the layout of run 009 at commit 6ef9f56 (revision 0x01). It still builds from that commit: `make
-finish` there rebuilt its layout through GDS on this machine, with the flow's final slack of run 009 (run 010
-record).
+`LAYOUT` chooses what `make signoff` and the own checks judge: `eco` (the default) is release 1.2, `base` is release
+1.1 (the layout that the flow builds from `rtl/`, on which the fix is made), and `respin` lays out the release 1.2 RTL
+from scratch, as a base-layer respin that is not a release. Release 1.1 is run 010 at commit 1bd5678 (revision 0x02),
+and the flow of this commit still rebuilds its final DEF byte for byte. Release 1.0 is run 009 at commit 6ef9f56
+(revision 0x01).
 
-Changed since release 1.0:
+Changed since release 1.1:
 
-- 25 groups of spare gates and 8 spare scan flops (208 cells, 23.3 um2) stand in every unit region in proportion to
-  its cells, tied off, FIRM and dont_touch, and named for a fix in metal and vias alone. The flops are on the scan
-  chains. The plan is in the specification's floorplan part, and `make check-spares` holds the layout to it.
-- The revision field of `ID` comes from pairs of tie cells behind a wrapper, placed beside the gates that read
-  them, so that any value can be set in metal and vias. RTL change after freeze, reason in the commit and in the
-  review table (R7).
-- `scan_en` is timed in shift mode: the shift models carry its setup and hold arcs to `clk` and `aclk` at SS, TT
-  and FF, and the integrator's shift constraints time all 16 scan port paths in OpenSTA as delivered. The
-  functional constraints hold `scan_in` at 0, so the functional models carry no `scan_in` arcs.
-- The ECO stage no longer evens out the routed clock tree. Judged at the registers it gained nothing on two of
-  three placements (review table R8, run 010).
-- The sorter's first flag, the core's in-reset indicator and the read data reset have more copies, because the
-  synthesis after the revision change put 27 loads on one copy. Most loads are now 21 of 24. RTL change after
-  freeze (R9).
+- `STATUS` bit 17, `FLAGGED`, reports scores given with `score_flag` 1, read-to-clear. Every flagged score is
+  reported by exactly one `STATUS` read whose data the master takes. A register-port reset loses none, and a core
+  reset drops those not yet reported. The cycle rules are in the interface, the registers in the specification.
+- The RTL change after freeze is a patch, `eco/flagged/rtl.patch`, applied to a copy of `rtl/`, which stays the
+  RTL of the base layers. The bench change is `eco/flagged/bench.patch` on a copy of `tb/`. Reason in the commit and
+  the review table (R10 to R12, R14).
+- The ECO stages (`flow/metal_eco*.tcl`, `make eco`) apply the generated change list `eco/flagged/change_list.csv`
+  to the spares by name, and route only the touched nets, with every other wire held. `make check-spares` knows
+  the change list.
+- The ECO's parasitics come from OpenROAD's extractor, set up as sign-off's: the router's own read the worst path
+  5.8 ps slower than sign-off on release 1.1 (review table R13).
 
 Figures marked *estimate* rest on the SRAM's typical-only views: its timing view, derated by 10% at SS and FF,
 and its power, to which the specification's 3 mW per SRAM is added.
 
 Open, or not measured:
 
-- Every path into or out of an SRAM is an estimate (per-stage slack report, run 010).
+- The equivalence checker gives no answer (exit 2) on the ECO's edited netlist against the release 1.2 RTL: the
+  read data registers of bits 0 and 17, whose logic the fix changes, stay undecided. Sign-off's equivalence proves
+  the final netlist equal to the release 1.2 synthesis at every register, and the checker proves that synthesis
+  equal to the RTL. Listed in `signoff/pending`.
+- Every path into or out of an SRAM is an estimate (per-stage slack report, run 011).
 - Power and static IR drop are estimates for the same reason. The drop is fed over the macro's M9 pins with ideal
   supplies, as a chip's grid would feed it; a bump map of the chip was not modelled.
 - The flat-timing script has nothing to judge, because the block is one level with no hardened partition.
-- The `scan_en` tree spreads its arrivals over 252 ps at SS. A slew repair put one buffer inside the tree, which
-  gives 216 SE pins a third level. Shift timing meets with 4.19 ns to spare, so the tree was left as built.
-- The cell count is 18,106 by the sign-off's count, against the plan's 50,000: the plan overestimated the lanes.
-  Eight lanes is the largest legal count, so nothing was added.
-- 804 cells that synthesis left at the top level, mostly inverters at flop outputs, belong to no unit by name. The
-  picture draws them grey, and the specification's size table counts them with the merge and threshold.
-- No metal-only revision has been made on these base layers yet, so the spares and the revision cells have not been
-  used in a fix.
+- The `scan_en` tree spreads its arrivals over 252 ps at SS, and 216 SE pins sit behind a third level. Shift
+  timing meets with 4.19 ns to spare, so the tree was left as built.
+- The cell count is about 18,100 by the sign-off's count, against the plan's 50,000: the plan overestimated the
+  lanes. Eight lanes is the largest legal count, so nothing was added.
+- About 800 cells that synthesis left at the top level, mostly inverters at flop outputs, belong to no unit by
+  name. The picture draws them grey.
+- The respin layout (`make finish LAYOUT=respin`) was built through GDS once and not signed off.
 
 ## Targets
 
