@@ -19,3 +19,23 @@ knn_scorer,setup_slack_ns,0.034339
 knn_scorer,synth_cells,18106
 knn_scorer,timed_endpoints,21661
 knn_scorer,wire_length_um,238284
+knn_scorer-eco,bench_cycles_per_pixel,8
+knn_scorer-eco,bench_lanes,8
+knn_scorer-eco,bench_latency_cycles,15
+knn_scorer-eco,bench_workload_end_ns,10746.7
+knn_scorer-eco,bench_workload_start_ns,2925.1
+knn_scorer-eco,cell_area_um2,3340.56
+knn_scorer-eco,core_area_um2,15700.1
+knn_scorer-eco,die_area_um2,16867.2
+knn_scorer-eco,excepted_endpoints,0
+knn_scorer-eco,exceptions,2
+knn_scorer-eco,hold_slack_ns,0.012828
+knn_scorer-eco,latency_excess_cycles,-7
+knn_scorer-eco,latency_spread_cycles,0
+knn_scorer-eco,period_ns,0.941
+knn_scorer-eco,pixel_period_excess_cycles,0
+knn_scorer-eco,power_mw,62.2931
+knn_scorer-eco,setup_slack_ns,0.034339
+knn_scorer-eco,synth_cells,18097
+knn_scorer-eco,timed_endpoints,21667
+knn_scorer-eco,wire_length_um,238950
