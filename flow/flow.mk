@@ -125,6 +125,7 @@ $(PNR_DIR)/layout.png: $(FINAL_DIR)/final.odb flow/picture.tcl
 # The README's picture: the routed layout's cells coloured by unit, the SRAMs and the pins, without wiring.
 doc/layout.png: $(FINAL_DIR)/final.odb flow/picture.py
 	$(KLAYOUT) -zz -rd stream=$(FINAL_DIR)/final.stream -rd def_file=$(FINAL_DIR)/final.def -rd png=$@ -rd pixels=800 \
+	  $(if $(SPARE_CHANGES),-rd changes=$(lastword $(SPARE_CHANGES))) \
 	  -r flow/picture.py > $(PNR_DIR)/picture_doc.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_doc.log; exit 1; }
 	@grep "^Picture" $(PNR_DIR)/picture_doc.log
 

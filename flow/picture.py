@@ -26,8 +26,16 @@ lane_colours = ["#0d2a63", "#1f5fbf", "#4a9ae8", "#8cc4f2", "#00695c", "#26a69a"
 for lane, colour in enumerate(lane_colours):
     groups.append((f"lane{lane}", f"lane {lane}", [f"g_lane[{lane}].u_lane."], colour))
 colours = {key: colour for key, _, _, colour in groups}
-colours.update({"other": "#b4b4b4", "spare": "#ff00ff", "sram": "#303030", "pins": "#000000", "die": "#707070",
-                "text": "#202020"})
+colours.update({"other": "#b4b4b4", "spare": "#ff00ff", "taken": "#00b8e6", "sram": "#303030", "pins": "#000000",
+                "die": "#707070", "text": "#202020"})
+
+# Spares that a fix in metal took, from its change list, if one is given (-rd changes=FILE)
+taken = set()
+if globals().get("changes"):
+    with open(changes) as handle:  # noqa: F821 (set by -rd)
+        taken = {line.split(",")[1] for line in handle if line.startswith("use,")}
+    if not taken:
+        fail(f"no spare taken in {changes}")  # noqa: F821
 
 # MASTERS
 
@@ -95,6 +103,7 @@ regions = {key: pya.Region() for key in colours}
 counts = {key: 0 for key, _, _, _ in groups}
 counts["other"] = 0
 counts["spare"] = 0
+counts["taken"] = 0
 srams = []
 physical = 0
 
@@ -118,8 +127,9 @@ for entry in section("COMPONENTS"):
     elif master["class"].startswith(physical_classes):
         physical += 1
     elif name.startswith("spare_"):
-        regions["spare"].insert(box)
-        counts["spare"] += 1
+        kind = "taken" if name in taken else "spare"
+        regions[kind].insert(box)
+        counts[kind] += 1
         continue
     else:
         key = next((key for key, _, prefixes, _ in groups if name.startswith(tuple(prefixes))), "other")
@@ -131,12 +141,15 @@ for key, unit, _, _ in groups:
         fail(f"no cell of the {unit} in {def_file}")  # noqa: F821
 if counts["spare"] == 0:
     fail(f"no spare cell in {def_file}")  # noqa: F821
+if counts["taken"] != len(taken):
+    fail(f"{counts['taken']} of the {len(taken)} spares in the change list found in {def_file}")  # noqa: F821
 if len(srams) != 8:
     fail(f"{len(srams)} SRAMs in {def_file}, not 8")  # noqa: F821
 
 logic = sum(counts.values())
-in_units = logic - counts["other"] - counts["spare"]
-print(f"Picture: {logic} logic cells, {in_units} in units, {counts['spare']} spare, {counts['other']} outside them "
+in_units = logic - counts["other"] - counts["spare"] - counts["taken"]
+print(f"Picture: {logic} logic cells, {in_units} in units, {counts['spare']} spare, {counts['taken']} taken by a fix, "
+      f"{counts['other']} outside them "
       f"({100.0 * counts['other'] / logic:.1f}%), {physical} fill and tap cells not drawn")
 print("Picture: " + ", ".join(f"{unit} {counts[key]}" for key, unit, _, _ in groups))
 
@@ -208,7 +221,9 @@ for lane in range(8):
     x += swatch + microns(0.4)
 entries = [("", "lanes 0 to 7")]
 entries += [(key, unit) for key, unit, _, _ in groups if not key.startswith("lane")]
-entries += [("other", "other cells"), ("spare", "Spare cells"), ("sram", "SRAM")]
+entries += [("other", "other cells"), ("spare", "Spare cells")]
+entries += [("taken", "spares taken")] if taken else []
+entries += [("sram", "SRAM")]
 for key, entry in entries:
     shapes = label(entry, 0, 0)
     if x + swatch + shapes.bbox().width() > die_box.right:
@@ -241,8 +256,8 @@ view.clear_layers()
 # Drawing order: die outline, grey cells, units, spare cells, then SRAM outlines, pins and text on top. A spare
 # group is about 3 um by one row, so it gets a wide frame to stay visible at the picture's scale.
 outlined = {"die": 1, "sram": 2}
-framed = {"spare": 3}
-for key in ["die", "other"] + [key for key, _, _, _ in groups] + ["spare", "sram", "pins", "text"]:
+framed = {"spare": 3, "taken": 3}
+for key in ["die", "other"] + [key for key, _, _, _ in groups] + ["spare", "taken", "sram", "pins", "text"]:
     node = pya.LayerPropertiesNode()
     node.source = f"{layout.get_info(layers[key]).layer}/0@{index + 1}"
     node.fill_color = int(colours[key][1:], 16)
