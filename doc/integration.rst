@@ -55,6 +55,11 @@ Latency and rate
 A pixel accepted at edge e is scored at edge e+15, always. The merger aligns scores to pixel coordinates by that
 fixed delay. Pixels are accepted at most once every 8 cycles (133 Mpixel/s). There is no back-pressure on scores.
 
+From release 1.2 on, firmware can read ``STATUS`` after each swath: ``FLAGGED`` (bit 17) is 1 when any score of the
+swath was flagged, and the read clears it. A read issued once the last pixel of the swath has been scored reports
+every flagged score of the swath. A register-port reset keeps the flags for the next ``STATUS`` read, and a core
+reset drops them. The ``ID`` register reads 0x4B4E0803.
+
 Views
 -----
 
@@ -117,7 +122,8 @@ scaled the ``scan_out[5]`` clock-to-output from 470.8 to 494.4 ps and left the `
 
 The SRAM has a typical-only view, so figures that rest on it are estimates. No port arc passes through an SRAM,
 because every input meets a register first and every output leaves one. The one figure that an SRAM path can set
-is the minimum period of ``clk`` (913, 709 and 602 ps at SS, TT and FF in run 010). At TT and FF, where the SRAM's
+is the minimum period of ``clk`` (907, 707 and 601 ps at SS, TT and FF in the models of run 011, release 1.2). At TT
+and FF, where the SRAM's
 delay does not shrink with the corner, the worst register-to-register path started at an SRAM's clock in run
 008's models, so those two figures are estimates.
 
@@ -129,7 +135,7 @@ register or output depends on ``scan_in``.
 The shift models time ``scan_en`` as data at 100 MHz. Its setup and hold at the scan flops' SE pins and at the clock
 gates' test pins are arcs to ``clk``, and to ``aclk`` for chain 7 and the register port's gates, at SS, TT and FF.
 Each ``scan_in`` has setup and hold arcs to its chain's clock. The worst figures at 20 ps input transition, from the
-models of run 010, are:
+models of run 010 (release 1.1; release 1.2 rewires no scan chain), are:
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +162,7 @@ Each constraint file names the registers nearest the mean clock arrival, from wh
 clock gate passes the clock in any timer. OpenSTA times every scan port path with the file as delivered, read with
 ``knn_scorer.v``, ``knn_scorer.spef`` and the kit's libraries of one corner. ``make views`` checks at SS and FF that
 each of the 16 ``scan_in`` and ``scan_out`` ports, and ``scan_en``, has a timed setup and a timed hold path. On the
-layout of run 010 the worst slacks were:
+layout of run 011 (release 1.2) the worst slacks were:
 
 .. list-table::
    :header-rows: 1
@@ -167,20 +173,20 @@ layout of run 010 the worst slacks were:
      - Setup, FF
      - Hold, FF
    * - ``scan_in``
-     - +4,753.8 ps
-     - +48.2 ps
-     - +4,865.6 ps
-     - +20.4 ps
+     - +4,754.1 ps
+     - +50.8 ps
+     - +4,860.9 ps
+     - +22.4 ps
    * - ``scan_out``
-     - +4,550.0 ps
-     - +190.1 ps
-     - +4,780.1 ps
-     - +93.9 ps
+     - +4,563.3 ps
+     - +184.7 ps
+     - +4,784.7 ps
+     - +91.2 ps
    * - ``scan_en``
-     - +4,299.3 ps
-     - +130.3 ps
-     - +4,607.0 ps
-     - +61.2 ps
+     - +4,310.4 ps
+     - +128.0 ps
+     - +4,612.0 ps
+     - +59.6 ps
 
 Abstract
 --------
@@ -196,7 +202,7 @@ The chip's M9 straps must continue the macro's on that pitch, since no layer lie
 Power and IR drop
 -----------------
 
-One copy takes 62.3 mW on the bench's sustained workload at TT (run 010), of which 49.1 mW are the SRAMs and
+One copy takes 62.3 mW on the bench's sustained workload at TT (run 011), of which 49.1 mW are the SRAMs and
 13.2 mW the logic and its clock tree. Leakage is 1.0 mW of the total. The SRAM share is an estimate, since it
 holds the 3 mW per SRAM that the specification assumes (24.0 mW) and 25.1 mW from the SRAM's typical-only view.
 Sixteen copies take about 1.0 W.

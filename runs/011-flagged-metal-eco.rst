@@ -85,10 +85,11 @@ off, and ended without an answer::
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
     hints: ladder: budget-exhausted: 2 compare points are not decided: _4407_[0]@1, _4411_[1]@1
 
-The two points are the read data registers of bits 0 and 17, whose logic the fix changes. The same ending came with
-the register map of the hints extended to the three spare flops, with the middle stages of the hints left out, with
-no hints, with the reset named, with the tie cells' outputs given as supplies, and on the revision change alone (bit
-0 read from the high tie cell, no other change), in scratch runs of 8 to 13 minutes each. On the release 1.1 layout
+The two points are the read data registers of bits 0 and 17, whose logic the fix changes. Scratch runs of 8 to 9
+minutes each, on this and earlier versions of the fix, ended the same way with the register map of the hints
+extended to the three spare flops, with the middle stages of the hints left out, and with no hints. A run with the
+resets named had no answer after 13 minutes and was stopped. The revision change alone (bit 0 read from the high
+tie cell, no other change) ended the same way, also with the tie cells' outputs given as supplies. On the release 1.1 layout
 with its own RTL the same job passes in about 90 s, and with the revision alone changed in the RTL it finds the
 difference at ``s_axi_rdata[0]``. The miss stays listed in ``signoff/pending`` (``eq-eco``).
 
@@ -228,9 +229,65 @@ there would rebuild the release 1.1 layout differently.
 Sign-off
 --------
 
-SIGNOFF_TEXT
+``make signoff`` from an empty ``build/`` at commit 5861a95 (base layout 5 min, edit and equivalence run 10 min,
+routing and finishing 1 min, sign-off 12 min) passed every check but ``record``, which had no row for the new
+name ``knn_scorer-eco`` yet. ``signoff run signoff/knn_scorer_eco.toml --record`` on the same layout then passed
+and wrote the rows, and ``--release`` passed on it too::
+
+    PASS  frozen       17 of 17 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        11 of 11 items passed
+    figures: ... cells_added=0 cells_moved=0 cells_removed=0 cells_resized=0 nets_rerouted=37 ...
+    SIGNOFF PASS knn_scorer-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/knn_scorer_eco.toml --release`` on the same layout (``report.json``: verdict PASS, release
+true)::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS knn_scorer-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks of the ``make signoff`` run passed 15 of 18. ``eq-eco`` is the listed miss above. ``check-spares``
+failed to read the change list's rename row and ``check-eco-lef`` compared the abstracts byte for byte, where the
+fix's lists the supply pins first. Both were faults of the checks, mended at commits 03ed01b and 1429519, and
+``make own-checks`` then ran again on the same layout: 17 of 18 passed, ``eq-eco`` failing as listed. From it::
+
+    PASS spares.changes: 20 spares taken, 63 pins listed; not spares: none; pins off their listed net: none
+    PASS spares.gate_inputs: 158 unused gates; inputs open: none; inputs off the group's tie net: none
+    PASS fanout.data_flops: 3967 flops, most loads 21 at g_lane[2].u_lane.magnitude[37]$_DFF_P_ (limit 24)
+    PASS clocks.clk.SS: 3013 registers, insertion 221.5 to 235.1 ps (mean 228.7), skew 13.6 ps (limit 30)
+    SCAN PASS: 8 chains, 1924 shifts
+    RESET-X PASS: 953 output samples known, resets of 8 clk and 1 aclk cycles, 64 idle cycles
+    PASS abstract: 234 pins, outline and blockages equal
+    own checks: 17 passed, 1 failed
+
+``eq-eco-synth`` passed on its run of the ``make signoff`` pass, whose inputs had not changed::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
 
 Not run or not judged
 ---------------------
 
-NOT_RUN_TEXT
+- The direct equivalence of the edited netlist with the RTL (above).
+- Mutants: the 30 drawn over all modules include one in ``knn_flagged`` (caught), and the 20 in control logic
+  include none of it in this draw. Two more draws, ``--only mutants`` with ``--seed 2`` and ``--seed 3``, passed
+  both bars and each drew one more mutant of ``knn_flagged`` among the 30 (``~core_in_reset`` stuck at 0 in the
+  logic of ``flagged``, and ``score_valid & score_flag`` stuck at 0), both caught by ``test=axi_reset``. None of the
+  three draws put a mutant of ``knn_flagged`` among the 20 in control logic, so that share is not shown to cover
+  it.
+- The models' ``scan_en`` and ``scan_in`` arc figures in the integration notes are run 010's; the scan port slacks
+  and the minimum periods there are run 011's.
+- The respin layout, ``make finish LAYOUT=respin``, was built once through GDS from the release 1.2 RTL: the flow's
+  final timing read +37.4 ps setup at SS and +12.2 ps hold at FF on the router's extraction. It was not signed off.
+- Release 1.0 was rebuilt from its commit 6ef9f56 in a separate work tree by ``make finish``, through GDS, with the
+  flow's final slack of run 009 (+37.2 ps setup at SS, +11.5 ps hold at FF). Its sign-off was not run again.
+- No chip-level check of the fix was made: the integrator's timing of the new models was not repeated here.

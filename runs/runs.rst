@@ -98,10 +98,21 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,341 um2, 57.7%
+   * - `011-flagged-metal-eco <011-flagged-metal-eco.rst>`_
+     - metal-only ECO, GDS, sign-off, release, own checks
+     - +34.3
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 3,341 um2, 57.7%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them. The
 whole sign-off passed on runs 005 to 010. Run 008 rebuilt run 007 from an empty build folder and repeated it
 exactly. Run 009, rebuilt the same way, is release 1.0. Run 010 is release 1.1, with spare cells, the revision in
 tie cells and ``scan_en`` timed in shift mode, and runs/signoff.csv holds its figures. Its setup and hold here come
-from our margins report on the flow's extraction; sign-off read +34.3 ps and +12.8 ps.
+from our margins report on the flow's extraction; sign-off read +34.3 ps and +12.8 ps. Run 011 is release 1.2: the
+fix of ``STATUS.FLAGGED`` in metal and vias on run 010's base layers, which the flow rebuilt byte for byte. Its
+figures come from OpenROAD's extraction, which agrees with sign-off's to 0.1 ps on its worst paths, and the global
+route of the fix's 38 touched nets had no overflow.
