@@ -115,4 +115,4 @@ tie cells and ``scan_en`` timed in shift mode, and runs/signoff.csv holds its fi
 from our margins report on the flow's extraction; sign-off read +34.3 ps and +12.8 ps. Run 011 is release 1.2: the
 fix of ``STATUS.FLAGGED`` in metal and vias on run 010's base layers, which the flow rebuilt byte for byte. Its
 figures come from OpenROAD's extraction, which agrees with sign-off's to 0.1 ps on its worst paths, and the global
-route of the fix's 38 touched nets had no overflow.
+route of the fix's touched nets ended with no overflow.

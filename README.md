@@ -129,7 +129,7 @@ Verilator and Python 3. The ASAP7 platform is read where it is installed (`$FLOW
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 8 minutes): model checks, the release 1.2 bench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the floorplan and spare cell checks |
+| `make ci` | The test command (about 7 minutes): model checks, the release 1.2 bench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the floorplan and spare cell checks |
 | `make finish` | Synthesis and the base layout to GDS, each stage redone only when its inputs' content changed |
 | `make eco` | The metal-only fix on the base layout, through its GDS in `build/eco/` |
 | `make signoff` | The layout as far as needed, the whole sign-off, then the own checks; `LAYOUT=base` signs off release 1.1 |
