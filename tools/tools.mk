@@ -18,7 +18,7 @@ LANES ?= 8
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(if $(wildcard design.json),$(DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
 
-FUNC_SDC := constraints/knn_scorer_func.sdc
+FUNC_SDC ?= constraints/knn_scorer_func.sdc
 STAMP    := scripts/content_stamp.sh
 
 .PHONY: synth eq eq-layout eq-eco eq-eco-synth FORCE
@@ -64,7 +64,7 @@ $(EQ_DIR)/synth/pass: $(EQ_DIR)/synth/inputs.stamp
 	touch $@
 
 # The layout's netlist, with scan flops and stitched chains, against the same RTL
-PLACED_NETLIST ?= build/pnr/4_place.v
+PLACED_NETLIST ?= $(or $(PNR_DIR),build/pnr)/4_place.v
 
 eq-layout: $(EQ_DIR)/layout/pass
 
@@ -89,7 +89,7 @@ include tools/sim_checks.mk
 # the pass file, which the own checks of release 1.2 ask for.
 eq-eco: $(EQ_DIR)/eco/pass
 
-$(EQ_DIR)/eco/inputs.stamp: $(ECO_DIR)/1_edit.odb $(ECO_SRC)/stamp FORCE
+$(EQ_DIR)/eco/inputs.stamp: $(ECO_DIR)/1_edit.odb FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ "lanes $(LANES) $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)" \
 	  tools/equiv.sh $(ECO_DIR)/1_edit.v $(ECO_RTL_FILES)
@@ -106,5 +106,5 @@ $(EQ_DIR)/eco/pass: $(EQ_DIR)/eco/exit_code
 	touch $@
 
 # The release 1.2 synthesis against its RTL, with the stages of that synthesis
-eq-eco-synth: $(ECO_SRC)/stamp
+eq-eco-synth:
 	@$(MAKE) --no-print-directory eq SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eq_synth RTL_FILES="$(ECO_RTL_FILES)"
