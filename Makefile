@@ -6,42 +6,79 @@ PYTHON ?= python3
 BUILD  := build
 
 # LAYOUT selects the layout that sign-off and the own checks judge:
+#   fast    release 2.0, the fast grade: the RTL of rtl/ laid out for 833 ps on the outline and pins of release 1.2
 #   eco     release 1.2, the metal-only FLAGGED fix on the base layers of release 1.1 (build/eco)
-#   base    release 1.1, the layout that the flow builds from rtl/ (build/pnr), on which the fix is made
-#   respin  a full layout of the release 1.2 RTL (build/respin), a base-layer respin and not a release
-LAYOUT ?= eco
+#   base    release 1.1, the base layers on which the fix is made (build/pnr)
+#   respin  a full layout of rtl/ at 941 ps (build/respin), a base-layer respin and not a release
+LAYOUT ?= fast
 
-# The fix of release 1.2, and its sources: copies of rtl/ and tb/ with its patches applied
-ECO_FIX       := eco/flagged
-ECO_DIR       := build/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_DESIGN    := $(ECO_FIX)/design.json
-ECO_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+# The RTL and bench of rtl/ and tb/ are those of release 1.2. Release 1.1's, from which the base layers are built,
+# are recovered from them by taking the fix's patches out, and checked against their committed digests.
+ECO_FIX        := eco/flagged
+ECO_DIR        := build/eco
+BASE_SRC       := build/base/src
+BASE_DESIGN    := $(ECO_FIX)/base_design.json
+BASE_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BASE_DESIGN)"))["files"]))')
+ECO_RTL_FILES   = $(DESIGN_FILES)
 
-ifeq ($(LAYOUT),eco)
+ifeq ($(LAYOUT),fast)
+  SYNTH_DIR      := build/fast/synth
+  PNR_DIR        := build/fast/pnr
+  FINAL_DIR      := build/fast/pnr
+  EQ_DIR         := build/fast/eq
+  SIM_DIR        := build/fast/sim
+  VIEWS_DIR      := build/fast/views
+  FUNC_SDC       := constraints/knn_scorer_fast_func.sdc
+  GRADE_SETTINGS := flow/settings_fast.tcl
+  GRADE_INPUTS   := $(GRADE_SETTINGS) flow/pins_release_1_2.csv
+  SIGNOFF_CONFIG := signoff/knn_scorer_fast.toml
+else ifeq ($(LAYOUT),eco)
   FINAL_DIR      := build/eco
   SIGNOFF_CONFIG := signoff/knn_scorer_eco.toml
   SPARE_CHANGES   = --changes eco/flagged/change_list.csv
+  RTL_FILES       = $(BASE_RTL_FILES)
   RESET_X_RTL     = $(ECO_RTL_FILES)
 else ifeq ($(LAYOUT),base)
   SIGNOFF_CONFIG := signoff/knn_scorer.toml
   VIEWS_DIR      := build/views_base
+  RTL_FILES       = $(BASE_RTL_FILES)
 else ifeq ($(LAYOUT),respin)
   SYNTH_DIR      := build/respin/synth
   PNR_DIR        := build/respin/pnr
+  FINAL_DIR      := build/respin/pnr
   EQ_DIR         := build/respin/eq
-  RTL_FILES       = $(ECO_RTL_FILES)
 else
-  $(error LAYOUT is eco, base or respin, not $(LAYOUT))
+  $(error LAYOUT is fast, eco, base or respin, not $(LAYOUT))
 endif
+export GRADE_SETTINGS
+EARLY_CONFIG := $(if $(filter fast,$(LAYOUT)),$(SIGNOFF_CONFIG),signoff/knn_scorer.toml)
 
-.PHONY: all model cases bench signoff own-checks signoff-function signoff-early ci clean
+.PHONY: all base-sources model cases bench signoff own-checks signoff-function signoff-early ci clean
 all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
 include flow/handoff_reports.mk
 include flow/metal_eco.mk
+
+# SOURCES OF RELEASE 1.1
+
+$(BASE_SRC)/stamp: $(ECO_FIX)/rtl.patch $(ECO_FIX)/bench.patch $(ECO_FIX)/base_sources.sha256 $(wildcard rtl/*.sv tb/*.sv)
+	@rm -rf $(BASE_SRC)
+	@mkdir -p $(BASE_SRC)
+	cp -r rtl tb $(BASE_SRC)/
+	patch -R -p1 -s -d $(BASE_SRC) < $(ECO_FIX)/bench.patch
+	patch -R -p1 -s -d $(BASE_SRC) < $(ECO_FIX)/rtl.patch
+	cd $(BASE_SRC) && sha256sum --quiet -c $(CURDIR)/$(ECO_FIX)/base_sources.sha256
+	@test "$$(cd $(BASE_SRC) && ls rtl/*.sv tb/*.sv | wc -l)" = "$$(wc -l < $(ECO_FIX)/base_sources.sha256)" \
+	  || { echo "FAIL the recovered sources hold files that the digest does not list"; exit 1; }
+	@touch $@
+
+base-sources: $(BASE_SRC)/stamp
+
+ifneq ($(filter eco base,$(LAYOUT)),)
+$(SYNTH_DIR)/inputs.stamp: $(BASE_SRC)/stamp
+endif
 
 # MODEL AND CASES
 
@@ -58,7 +95,8 @@ cases:
 # Each own check is followed by its test on damaged inputs, which must fail it.
 OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-reset-x check-spares views \
   check-floorplan-damaged check-place-damaged check-layout-damaged check-scan-damaged check-reset-x-damaged \
-  check-spares-damaged check-views-damaged check-reports-damaged $(if $(filter eco,$(LAYOUT)),eq-eco eq-eco-synth check-eco-lef)
+  check-spares-damaged check-views-damaged check-reports-damaged $(if $(filter eco,$(LAYOUT)),eq-eco eq-eco-synth check-eco-lef) \
+  $(if $(filter fast,$(LAYOUT)),stage-timing check-fast-lef)
 
 signoff: $(SIGNOFF_INPUTS)
 	@test -n "$(SIGNOFF_CONFIG)" || { echo "the respin layout is not a release and has no sign-off"; exit 1; }
@@ -77,11 +115,11 @@ own-checks:
 	test $$failed -eq 0
 
 # The bench, coverage and mutants on the RTL, and the constraints and taps on the placed layout
-signoff-function: $(if $(filter eco,$(LAYOUT)),$(ECO_SRC)/stamp)
+signoff-function: $(if $(filter base,$(LAYOUT)),$(BASE_SRC)/stamp)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
 signoff-early: $(PNR_DIR)/4_place.odb
-	signoff run signoff/knn_scorer.toml --early $(PNR_DIR)/4_place.def -j 8 --out $(BUILD)/signoff_early
+	signoff run $(EARLY_CONFIG) --early $(PNR_DIR)/4_place.def -j 8 --out $(BUILD)/signoff_early
 
 # CONTINUOUS INTEGRATION
 

@@ -10,6 +10,7 @@
     "rtl/knn_sorter.sv",
     "rtl/knn_merge.sv",
     "rtl/knn_threshold.sv",
+    "rtl/knn_flagged.sv",
     "rtl/knn_regport.sv",
     "rtl/knn_scorer.sv"
   ],

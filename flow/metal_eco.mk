@@ -1,35 +1,27 @@
 # METAL-ONLY ECO
 
 # Release 1.2 is the FLAGGED fix in metal and vias on the base layers of release 1.1, which the flow builds from
-# rtl/ into $(PNR_DIR). Its RTL and bench are copies of rtl/ and tb/ with the patches of $(ECO_FIX) applied.
+# release 1.1's sources into $(PNR_DIR). Its RTL and bench are those of rtl/ and tb/.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_TOP_LAYER := M4
 ECO_ENV        = RESULTS_DIR=$(ECO_DIR) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOKS=$(PNR_HOOKS) \
                  ECO_DIR=$(ECO_DIR) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 
-.PHONY: eco-sources eco-synth eco-change-list eco
+.PHONY: eco-synth eco-change-list eco pin-list
 
-# Sign-off of the fix also reads the release 1.2 sources and their synthesis.
+# Sign-off of the fix also reads the synthesis of the release 1.2 RTL.
 ifeq ($(LAYOUT),eco)
-SIGNOFF_INPUTS += $(ECO_SRC)/stamp eco-synth
+SIGNOFF_INPUTS += eco-synth
 endif
 
 eco: $(ECO_DIR)/final.gds
 
-# SOURCES OF RELEASE 1.2
+# The pin list of release 1.2, which the fast grade keeps. The committed list is made by this target.
+pin-list: $(ECO_DIR)/final.def
+	$(PYTHON) scripts/pin_list.py --def $< --out flow/pins_release_1_2.csv
 
-$(ECO_SRC)/stamp: $(ECO_FIX)/rtl.patch $(ECO_FIX)/bench.patch $(wildcard rtl/*.sv tb/*.sv)
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_FIX)/rtl.patch
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_FIX)/bench.patch
-	@touch $@
-
-eco-sources: $(ECO_SRC)/stamp
-
-# The resynthesized RTL, against which sign-off proves the changed netlist
-eco-synth: $(ECO_SRC)/stamp
+# The synthesis of the release 1.2 RTL, against which sign-off proves the changed netlist
+eco-synth:
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 # CHANGE LIST
@@ -66,7 +58,7 @@ $(ECO_DIR)/1_edit.v $(ECO_DIR)/1_edit.def $(ECO_DIR)/touched_nets.txt: $(ECO_DIR
 # No wire is drawn before the equivalence check of the changed netlist with the RTL of release 1.2 has run. Its
 # verdict is held by the own check eq-eco.
 $(ECO_DIR)/2_route.stamp: $(ECO_DIR)/1_edit.stamp FORCE
-	@$(STAMP) $@ "$(PNR_VERSION)" $< $(ECO_DESIGN) $(ECO_FIX)/rtl.patch flow/settings.tcl flow/metal_eco_route.tcl \
+	@$(STAMP) $@ "$(PNR_VERSION)" $< design.json $(ECO_RTL_FILES) flow/settings.tcl flow/metal_eco_route.tcl \
 	  scripts/metal_eco_splice.py
 
 $(ECO_DIR)/final.def: $(ECO_DIR)/2_route.stamp $(EQ_DIR)/eco/exit_code | $(ECO_DIR)/1_edit.odb
@@ -74,7 +66,11 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/2_route.stamp $(EQ_DIR)/eco/exit_code | $(ECO_D
 	  || { tail -n 20 $(ECO_DIR)/2_route.log; exit 1; }
 	@grep "^ECO\|DRT-0199" $(ECO_DIR)/2_route.log | tail -n 3
 	$(PYTHON) scripts/metal_eco_splice.py --edited $(ECO_DIR)/1_edit.def --routed $(ECO_DIR)/2_route_scratch.def \
-	  --touched $(ECO_DIR)/touched_nets.txt --out $@
+	  --touched $(ECO_DIR)/touched_nets.txt --out $@.partial
+	@cd $(@D) && cp final.def.partial final.def && sha256sum --quiet -c $(CURDIR)/$(ECO_FIX)/eco_final_def.sha256 \
+	  || { echo "FAIL the fix's final DEF differs from release 1.2's (run 011)"; rm -f final.def; exit 1; }
+	@rm -f $@.partial
+	@echo "ECO: final DEF $$(cut -c1-16 $(ECO_FIX)/eco_final_def.sha256)..., as released"
 
 # Parasitics by OpenROAD's extractor, which agrees with sign-off's timing where the router's own did not (run 011).
 $(ECO_DIR)/final.spef: $(ECO_DIR)/final.def flow/extract.tcl flow/settings.tcl
@@ -134,10 +130,4 @@ build/views_base/knn_scorer.lef: $(PNR_DIR)/final.odb
 endif
 
 check-eco-lef: $(VIEWS_DIR)/knn_scorer.lef build/views_base/knn_scorer.lef scripts/compare_lef.py
-	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/knn_scorer.lef build/views_base/knn_scorer.lef
-	@$(PYTHON) -c "import re; text = open('$(VIEWS_DIR)/knn_scorer.lef').read(); \
-	  open('$(ECO_DIR)/damaged.lef', 'w').write(re.sub(r'(RECT\s+)(\d+\.\d+)', \
-	  lambda match: match.group(1) + '%.3f' % (float(match.group(2)) + 0.054), text, count=1))"
-	@if $(PYTHON) scripts/compare_lef.py $(ECO_DIR)/damaged.lef build/views_base/knn_scorer.lef > /dev/null; then \
-	  echo "FAIL the abstract comparison passes a copy with one pin shape moved by a site"; exit 1; \
-	else echo "PASS the abstract comparison fails a copy with one pin shape moved by a site"; fi
+	$(call compare_abstract,$(VIEWS_DIR)/knn_scorer.lef,build/views_base/knn_scorer.lef,$(ECO_DIR)/damaged.lef)

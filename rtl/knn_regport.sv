@@ -41,10 +41,14 @@ module knn_regport #(
   input  logic [31:0]       window_read_data,
 
   input  logic [15:0]       score_count,
-  input  logic              busy
+  input  logic              busy,
+  input  logic              flagged,
+  output logic              status_taken,
+  output logic              status_selected,
+  output logic              read_done
 );
 
-  localparam logic [7:0]  REVISION = 8'h02;
+  localparam logic [7:0]  REVISION = 8'h03;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -172,6 +176,12 @@ module knn_regport #(
       s_axi_bresp <= response_error ? SLVERR : OKAY;
   end
 
+  // FLAGGED SCORES
+
+  assign status_taken = read_taken & read_status;
+  assign status_selected = read_status;
+  assign read_done = s_axi_rvalid & s_axi_rready;
+
   // READ DATA
 
   logic [31:0]       status;
@@ -203,15 +213,25 @@ module knn_regport #(
 
   knn_clock_gate u_gate_read (.clk(aclk), .enable((read_response & response_open) | axi_reset[8]), .test_enable(scan_en), .gated_clk(gclk_read));
 
+  // STATUS.FLAGGED joins bit 17 beside the reset of its nibble and is gated by the reset replica of nibble 0, as
+  // the metal fix of release 1.2 built it from the nets that reach it. The replicas are equal registers, so the
+  // bit still reads 0 during the reset.
+  logic flagged_read;
+
+  assign flagged_read = read_status & flagged & ~axi_reset[8];
+
   // One reset replica for each nibble, because synthesis folds the reset into each term of the read select.
   for (genvar part = 0; part < 8; part++) begin : g_read_data
     logic [3:0] data;
+    logic [3:0] flagged_bit;
+
+    assign flagged_bit = part == 4 ? {2'b00, flagged_read, 1'b0} : 4'b0000;
 
     always_ff @(posedge gclk_read) begin
       if (axi_reset[8 + part])
-        data <= '0;
+        data <= flagged_bit;
       else
-        data <= read_value[4*part +: 4];
+        data <= read_value[4*part +: 4] | flagged_bit;
     end
 
     assign s_axi_rdata[4*part +: 4] = data;

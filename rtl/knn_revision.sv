@@ -1,6 +1,6 @@
 // Revision number held by tie cells, so that a metal and via change can set any value.
 module knn_revision #(
-  parameter logic [7:0] VALUE = 8'h02
+  parameter logic [7:0] VALUE = 8'h03
 ) (
   output logic [7:0] revision
 );

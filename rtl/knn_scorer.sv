@@ -46,7 +46,7 @@ module knn_scorer #(
   // RESETS
 
   logic        core_released;
-  logic [1:0]  core_in_reset;           // 0 register port, 1 input stage and threshold
+  logic [1:0]  core_in_reset;           // 0 register port, 1 input stage, threshold and flagged scores
   logic [10:0] core_reset;              // 0-4 input stage, 5 lanes 0-3, 6 lanes 4-7, 7 sorter, 8-10 threshold
   logic        axi_released;
   logic [4:0]  axi_in_reset;            // 0 port control and input stage, 1-4 segment write data
@@ -95,6 +95,10 @@ module knn_scorer #(
   logic [31:0]      window_read_data;
   logic [15:0]      score_count;
   logic             busy;
+  logic             flagged;
+  logic             status_taken;
+  logic             status_selected;
+  logic             read_done;
 
   knn_input #(.LANES(LANES)) u_input (
     .clk(clk),
@@ -277,7 +281,25 @@ module knn_scorer #(
     .window_done(window_done),
     .window_read_data(window_read_data),
     .score_count(score_count),
-    .busy(busy)
+    .busy(busy),
+    .flagged(flagged),
+    .status_taken(status_taken),
+    .status_selected(status_selected),
+    .read_done(read_done)
+  );
+
+  // FLAGGED SCORES
+
+  knn_flagged u_flagged (
+    .clk(clk),
+    .aclk(aclk),
+    .core_in_reset(core_in_reset[1]),
+    .score_valid(score_valid),
+    .score_flag(score_flag),
+    .status_taken(status_taken),
+    .status_selected(status_selected),
+    .read_done(read_done),
+    .flagged(flagged)
   );
 
 endmodule

@@ -1,5 +1,5 @@
 include = "signoff/knn_scorer.limits.toml"
-design = "design.json"
+design = "eco/flagged/base_design.json"
 
 [files]
 synth = "build/synth/knn_scorer.v"

@@ -1,6 +1,6 @@
 include = "signoff/knn_scorer.limits.toml"
 name = "knn_scorer-eco"
-design = "eco/flagged/design.json"
+design = "design.json"
 
 [files]
 synth = "build/eco/synth/knn_scorer.v"

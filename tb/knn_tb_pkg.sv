@@ -10,7 +10,8 @@ package knn_tb_pkg;
   localparam int SEGMENTS = 32;
   localparam int REFERENCES = 64;
   localparam int WINDOW_LIMIT = 24;                  // clk edges from H to a window response
-  localparam bit [31:0] ID_VALUE = 32'h4B4E_0802;
+  localparam bit [31:0] ID_VALUE = 32'h4B4E_0803;
+  localparam int FLAGGED_BIT = 17;                   // STATUS.FLAGGED
   localparam bit [18:0] THRESHOLD_RESET = 19'h7FFFF;
   localparam bit [1:0] OKAY = 2'd0;
   localparam bit [1:0] SLVERR = 2'd2;

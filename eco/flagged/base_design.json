@@ -1,18 +1,17 @@
 {
   "top": "knn_scorer",
   "files": [
-    "build/eco/src/rtl/knn_clock_gate.sv",
-    "build/eco/src/rtl/knn_reset_sync.sv",
-    "build/eco/src/rtl/knn_sram.sv",
-    "build/eco/src/rtl/knn_revision.sv",
-    "build/eco/src/rtl/knn_input.sv",
-    "build/eco/src/rtl/knn_lane.sv",
-    "build/eco/src/rtl/knn_sorter.sv",
-    "build/eco/src/rtl/knn_merge.sv",
-    "build/eco/src/rtl/knn_threshold.sv",
-    "build/eco/src/rtl/knn_flagged.sv",
-    "build/eco/src/rtl/knn_regport.sv",
-    "build/eco/src/rtl/knn_scorer.sv"
+    "build/base/src/rtl/knn_clock_gate.sv",
+    "build/base/src/rtl/knn_reset_sync.sv",
+    "build/base/src/rtl/knn_sram.sv",
+    "build/base/src/rtl/knn_revision.sv",
+    "build/base/src/rtl/knn_input.sv",
+    "build/base/src/rtl/knn_lane.sv",
+    "build/base/src/rtl/knn_sorter.sv",
+    "build/base/src/rtl/knn_merge.sv",
+    "build/base/src/rtl/knn_threshold.sv",
+    "build/base/src/rtl/knn_regport.sv",
+    "build/base/src/rtl/knn_scorer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -42,8 +41,8 @@
   "bench": {
     "top": "knn_scorer_tb",
     "files": [
-      "build/eco/src/tb/knn_tb_pkg.sv",
-      "build/eco/src/tb/knn_scorer_tb.sv"
+      "build/base/src/tb/knn_tb_pkg.sv",
+      "build/base/src/tb/knn_scorer_tb.sv"
     ],
     "inc": [],
     "data": [
