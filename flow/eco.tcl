@@ -6,9 +6,7 @@ set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTE
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/7_eco_before.spef
-read_spef $::env(RESULTS_DIR)/7_eco_before.spef
+extract_routed $::env(RESULTS_DIR)/7_eco_before
 set ::clock_tree_built 1
 read_constraints
 set report_stage 7_eco_before
@@ -67,8 +65,6 @@ write_def $::env(RESULTS_DIR)/7_eco.def
 
 # REPORTS
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/7_eco.spef
-read_spef $::env(RESULTS_DIR)/7_eco.spef
+extract_routed $::env(RESULTS_DIR)/7_eco
 set report_stage 7_eco
 source [file join [file dirname [info script]] reports.tcl]

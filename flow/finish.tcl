@@ -48,9 +48,7 @@ close $stream_inputs
 
 # REPORTS
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+extract_routed $::env(RESULTS_DIR)/final
 set ::clock_tree_built 1
 read_constraints
 set report_stage 8_finish

@@ -108,10 +108,13 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [to_um [$site getHeight]]
 set site_width [to_um [$site getWidth]]
 
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width_target [expr {sqrt($core_target * $core_aspect)}]
-set core_rows [expr {round($core_width_target / $core_aspect / $row_height)}]
-set core_sites [expr {round($core_width_target / $site_width)}]
+# A grade that keeps another's outline gives its core in sites and rows.
+if {![info exists core_sites]} {
+  set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_width_target [expr {sqrt($core_target * $core_aspect)}]
+  set core_rows [expr {round($core_width_target / $core_aspect / $row_height)}]
+  set core_sites [expr {round($core_width_target / $site_width)}]
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set core_lx $core_margin
@@ -262,6 +265,27 @@ proc port_names {patterns} {
   return $names
 }
 
+# A grade that keeps another's pins places each where the list has it.
+if {[info exists pin_file]} {
+  set placed 0
+  set list [open $pin_file]
+  foreach line [split [read $list] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} continue
+    lassign [split $line ,] name layer x y width height
+    if {[get_ports -quiet $name] eq ""} {
+      error "pin list: no port $name"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $list
+  set ports [llength [get_ports *]]
+  puts "Floorplan: $placed of $ports pins placed from $pin_file"
+  if {$placed != $ports} {
+    error "pin list: $placed pins placed, the design has $ports ports"
+  }
+}
+
 set core_mid [expr {$core_ly + $core_height / 2}]
 set west_span [expr {0.4 * $core_height}]
 set_io_pin_constraint -pin_names [port_names {pix_*}] \
@@ -276,7 +300,9 @@ set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" [ex
 
 set_io_pin_constraint -pin_names [port_names {clk rst_n scan_*}] -region "bottom:*"
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance [expr {2 * $core_margin}]
+if {![info exists pin_file]} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance [expr {2 * $core_margin}]
+}
 
 # SAVE
 

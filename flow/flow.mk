@@ -5,7 +5,7 @@ FINAL_DIR   ?= $(PNR_DIR)
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 SHIFT_SDC   ?= constraints/knn_scorer_shift.sdc
 PNR_HOOKS   ?= tools/pnr_hooks.tcl
-FLOW_COMMON := flow/settings.tcl flow/open.tcl $(PNR_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/extract.tcl $(PNR_HOOKS) $(GRADE_INPUTS)
 LAYOUT_ENV   = RESULTS_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
                PNR_HOOKS=$(PNR_HOOKS)
 PNR_VERSION  = $(shell $(PNR) --version)
@@ -122,10 +122,56 @@ $(PNR_DIR)/layout.png: $(FINAL_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/final.def PICTURE_PNG=$@ openroad -exit -no_splash \
 	  flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
-# The README's picture: the routed layout's cells coloured by unit, the SRAMs and the pins, without wiring.
-doc/layout.png: $(FINAL_DIR)/final.odb flow/picture.py
+# ABSTRACT AGAINST A RELEASED ONE
+
+# $(1) is the abstract, $(2) the released one that it must equal pin by pin, and $(3) a damaged copy of $(1) with one
+# pin shape moved by a site, which the comparison must fail.
+define compare_abstract
+	$(PYTHON) scripts/compare_lef.py $(1) $(2)
+	@$(PYTHON) -c "import re; text = open('$(1)').read(); \
+	  open('$(3)', 'w').write(re.sub(r'(RECT\s+)(\d+\.\d+)', \
+	  lambda match: match.group(1) + '%.3f' % (float(match.group(2)) + 0.054), text, count=1))"
+	@if $(PYTHON) scripts/compare_lef.py $(3) $(2) > /dev/null; then \
+	  echo "FAIL the abstract comparison passes a copy with one pin shape moved by a site"; exit 1; \
+	else echo "PASS the abstract comparison fails a copy with one pin shape moved by a site"; fi
+endef
+
+# The fast grade keeps the pins of release 1.2, whose abstract is made from the fix's layout.
+.PHONY: check-fast-lef
+ifeq ($(LAYOUT),fast)
+build/views_eco/knn_scorer.lef:
+	@$(MAKE) --no-print-directory LAYOUT=eco VIEWS_DIR=build/views_eco build/views_eco/knn_scorer.lef
+endif
+
+check-fast-lef: $(VIEWS_DIR)/knn_scorer.lef build/views_eco/knn_scorer.lef scripts/compare_lef.py
+	$(call compare_abstract,$(VIEWS_DIR)/knn_scorer.lef,build/views_eco/knn_scorer.lef,$(FINAL_DIR)/damaged.lef)
+
+# STAGE TIMING
+
+# The worst setup path of every pipeline stage, the SRAM paths, the crossings and the ports at SS, on the final
+# netlist and its parasitics, against STAGE_SDC; and every cell's unit, by name or by the registers its output
+# reaches. `make stage-timing LAYOUT=eco STAGE_SDC=constraints/knn_scorer_fast_func.sdc` times release 1.2 at 833 ps.
+STAGE_SDC   ?= $(FUNC_SDC)
+STAGE_NAME   = stages_$(basename $(notdir $(STAGE_SDC)))
+STAGE_UNITS  = $(LAYOUT_CHECKS)/stages_$(basename $(notdir $(FUNC_SDC))).units.csv
+
+.PHONY: stage-timing
+stage-timing: $(FINAL_DIR)/final.odb scripts/stage_timing.tcl
+	@mkdir -p $(LAYOUT_CHECKS)
+	LAYOUT_NETLIST=$(FINAL_DIR)/final.v LAYOUT_SPEF=$(FINAL_DIR)/final.spef SDC_FILE=$(STAGE_SDC) CORNER=SS \
+	  REPORT_DIR=$(LAYOUT_CHECKS) REPORT_NAME=$(STAGE_NAME) sta -no_init -no_splash -threads 4 -exit scripts/stage_timing.tcl \
+	  > $(LAYOUT_CHECKS)/$(STAGE_NAME).log 2>&1 || { grep -v "^Warning" $(LAYOUT_CHECKS)/$(STAGE_NAME).log | tail -n 20; exit 1; }
+	@grep -v "^Warning" $(LAYOUT_CHECKS)/$(STAGE_NAME).log
+	@cat $(LAYOUT_CHECKS)/$(STAGE_NAME).units.rpt
+
+$(STAGE_UNITS):
+	@$(MAKE) --no-print-directory stage-timing STAGE_SDC=$(FUNC_SDC)
+
+# The README's picture: the routed layout's cells coloured by unit, the SRAMs and the pins, without wiring. Cells
+# without a unit by name take the unit that the stage timing gives them.
+doc/layout.png: $(FINAL_DIR)/final.odb flow/picture.py $(STAGE_UNITS)
 	$(KLAYOUT) -zz -rd stream=$(FINAL_DIR)/final.stream -rd def_file=$(FINAL_DIR)/final.def -rd png=$@ -rd pixels=800 \
-	  $(if $(SPARE_CHANGES),-rd changes=$(lastword $(SPARE_CHANGES))) \
+	  $(if $(SPARE_CHANGES),-rd changes=$(lastword $(SPARE_CHANGES))) -rd units=$(STAGE_UNITS) \
 	  -r flow/picture.py > $(PNR_DIR)/picture_doc.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_doc.log; exit 1; }
 	@grep "^Picture" $(PNR_DIR)/picture_doc.log
 

@@ -1,6 +1,7 @@
 # LIBRARIES
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir settings.tcl]
 
 # Options that only the P&R tool of the day knows come from its hook file, by command, so that the stages keep to
 # the common commands.
@@ -92,5 +93,21 @@ if {[info exists ::env(DB_IN)]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 lassign [split $signal_layers -] signal_bottom signal_top
+
+# PARASITICS
+
+# Extracts the routed database into STEM.spef and reads it back. OpenROAD's extractor reads a DEF of the database,
+# written beside it as STEM.extract.def.
+proc extract_routed {stem} {
+  if {$::signoff_extraction} {
+    write_def $stem.extract.def
+    exec env EXTRACT_DEF=$stem.extract.def EXTRACT_SPEF=$stem.spef \
+      openroad -no_init -no_splash -exit [file join $::flow_dir extract.tcl] >& $stem.extract.log
+  } else {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $stem.spef
+  }
+  read_spef $stem.spef
+}
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* SDFL* TIE*}

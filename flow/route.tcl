@@ -48,8 +48,6 @@ write_def $::env(RESULTS_DIR)/6_route.def
 
 # REPORTS
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_route.spef
-read_spef $::env(RESULTS_DIR)/6_route.spef
+extract_routed $::env(RESULTS_DIR)/6_route
 set report_stage 6_route
 source [file join [file dirname [info script]] reports.tcl]

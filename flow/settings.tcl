@@ -98,6 +98,12 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 set layer_map_file $platform_dir/KLayout/asap7.lyt
 set cell_gds_files {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
 
+# EXTRACTION
+
+# Parasitics of a routed stage come from the router's own extractor, or, where this is set, from OpenROAD's set up
+# as sign-off's (flow/extract.tcl). Release 1.1 keeps the router's, so that its layout rebuilds unchanged.
+set signoff_extraction 0
+
 # REPORTS
 
 # Register name patterns of each pipeline stage, as synthesis names them (gate level, hierarchy joined by dots).
@@ -116,3 +122,10 @@ set stage_balance_limit 140
 # Skew at the registers of each clock, every corner. Sign-off wants the port registers within 30 ps of the mean
 # arrival, and holding every register to that leaves the choice of port registers free.
 set clock_skew_limit 30
+
+# GRADE
+
+# A speed grade's own settings follow, where it has any.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -1,0 +1,42 @@
+include = "signoff/knn_scorer.limits.toml"
+name = "knn_scorer-fast"
+design = "design.json"
+
+# The fast grade's layout against the standard grade's limits and constraints, so that one die serves both grades.
+
+[files]
+synth = "build/fast/synth/knn_scorer.v"
+def = "build/fast/pnr/final.def"
+gds = "build/fast/pnr/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/knn_scorer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/knn_scorer_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location in the layout flow"
+
+# POWER
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
