@@ -37,6 +37,20 @@ if globals().get("changes"):
     if not taken:
         fail(f"no spare taken in {changes}")  # noqa: F821
 
+# Units of the cells that have none by name, from the stage timing's unit list, if one is given (-rd units=FILE)
+unit_groups = {"input": "input", "sorter": "sorter", "merge": "output", "threshold": "output", "flagged": "output",
+               "regport": "regport"}
+unit_groups.update({f"lane{lane}": f"lane{lane}" for lane in range(len(lane_colours))})
+given = {}
+if globals().get("units"):
+    with open(units) as handle:  # noqa: F821 (set by -rd)
+        for line in handle:
+            cell, _, unit, by = line.strip().split(",")
+            if by in ("synthesis", "layout", "name") and unit in unit_groups:
+                given[cell] = unit_groups[unit]
+    if not given:
+        fail(f"no cell with a unit in {units}")  # noqa: F821
+
 # MASTERS
 
 lef_files = []
@@ -104,6 +118,7 @@ counts = {key: 0 for key, _, _, _ in groups}
 counts["other"] = 0
 counts["spare"] = 0
 counts["taken"] = 0
+counts["given"] = 0
 srams = []
 physical = 0
 
@@ -133,6 +148,9 @@ for entry in section("COMPONENTS"):
         continue
     else:
         key = next((key for key, _, prefixes, _ in groups if name.startswith(tuple(prefixes))), "other")
+        if key == "other" and name in given:
+            key = given[name]
+            counts["given"] += 1
         regions[key].insert(box)
         counts[key] += 1
 
@@ -146,10 +164,10 @@ if counts["taken"] != len(taken):
 if len(srams) != 8:
     fail(f"{len(srams)} SRAMs in {def_file}, not 8")  # noqa: F821
 
-logic = sum(counts.values())
+logic = sum(counts.values()) - counts["given"]
 in_units = logic - counts["other"] - counts["spare"] - counts["taken"]
 print(f"Picture: {logic} logic cells, {in_units} in units, {counts['spare']} spare, {counts['taken']} taken by a fix, "
-      f"{counts['other']} outside them "
+      f"{counts['given']} of them by the unit list, {counts['other']} outside them "
       f"({100.0 * counts['other'] / logic:.1f}%), {physical} fill and tap cells not drawn")
 print("Picture: " + ", ".join(f"{unit} {counts[key]}" for key, unit, _, _ in groups))
 
