@@ -17,8 +17,8 @@ def flip_north_sram(placed, floorplan):
 
 def pixel_pin_east(placed, floorplan):
     die = re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) ", placed).group(1)
-    return re.sub(r"(- pix_data\[0\] \+ NET .*?\+ PLACED \( )\d+", rf"\g<1>{int(die) - 42}", placed, count=1,
-                  flags=re.S), floorplan
+    pattern = r"(- pix_data\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( )\d+"
+    return re.sub(pattern, rf"\g<1>{int(die) - 42}", placed, count=1, flags=re.S), floorplan
 
 
 def drop_halo_blockages(placed, floorplan):

@@ -200,7 +200,7 @@ def shift_sdc_scan_enable_held(views):
                           flags=re.M)
     path.write_text(text)
     status = time_scan_ports(views, "SS")
-    return count == 1 and status != 0, "sdc.shift.scan_ports.SS", r"untimed \['scan_in\[0\] setup"
+    return count == 1 and status != 0, "sdc.shift.scan_ports.SS", r"untimed \['scan_in\[\d\] setup"
 
 
 def scan_port_log_stale(views):
