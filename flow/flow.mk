@@ -167,6 +167,17 @@ stage-timing: $(FINAL_DIR)/final.odb scripts/stage_timing.tcl
 $(STAGE_UNITS):
 	@$(MAKE) --no-print-directory stage-timing STAGE_SDC=$(FUNC_SDC)
 
+# The worst ten setup endpoints at SS on the flow's parasitics, against sign-off's once a sign-off run has left them
+WORST_SPEF = $(FINAL_DIR)/final.spef $(wildcard build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics/SS.spef)
+
+.PHONY: worst-paths
+worst-paths: $(FINAL_DIR)/final.odb scripts/worst_paths.tcl
+	@mkdir -p $(LAYOUT_CHECKS)
+	LAYOUT_NETLIST=$(FINAL_DIR)/final.v SPEF_FILES="$(WORST_SPEF)" SDC_FILE=$(FUNC_SDC) REPORT=$(LAYOUT_CHECKS)/worst_paths.rpt \
+	  sta -no_init -no_splash -threads 2 -exit scripts/worst_paths.tcl > $(LAYOUT_CHECKS)/worst_paths.log 2>&1 \
+	  || { grep -v "^Warning" $(LAYOUT_CHECKS)/worst_paths.log | tail -n 20; exit 1; }
+	@cat $(LAYOUT_CHECKS)/worst_paths.rpt
+
 # The README's picture: the routed layout's cells coloured by unit, the SRAMs and the pins, without wiring. Cells
 # without a unit by name take the unit that the stage timing gives them.
 doc/layout.png: $(FINAL_DIR)/final.odb flow/picture.py $(STAGE_UNITS)
@@ -187,6 +198,8 @@ LAYOUT_TIMING   = LAYOUT_NETLIST=$(FINAL_DIR)/final.v LAYOUT_SPEF=$(FINAL_DIR)/f
 check-layout: $(FINAL_DIR)/final.odb
 	@mkdir -p $(LAYOUT_CHECKS)
 	$(PYTHON) scripts/check_layout.py --routed $(FINAL_DIR)/final.def --fanout-report $(LAYOUT_CHECKS)/fanout.rpt
+	$(PYTHON) scripts/vt_leakage.py --routed $(FINAL_DIR)/final.def \
+	  --liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*"
 
 check-layout-timing: $(FINAL_DIR)/final.odb
 	@mkdir -p $(LAYOUT_CHECKS)
