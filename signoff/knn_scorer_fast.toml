@@ -34,6 +34,6 @@ reason = "scan flops are swapped in and the chains stitched by location in the l
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
