@@ -21,6 +21,10 @@ BASE_DESIGN    := $(ECO_FIX)/base_design.json
 BASE_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BASE_DESIGN)"))["files"]))')
 ECO_RTL_FILES   = $(DESIGN_FILES)
 
+# A grade's own settings; a make of another layout started from the fast grade's must not inherit them.
+GRADE_SETTINGS :=
+GRADE_INPUTS   :=
+
 ifeq ($(LAYOUT),fast)
   SYNTH_DIR      := build/fast/synth
   PNR_DIR        := build/fast/pnr
