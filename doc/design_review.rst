@@ -146,3 +146,25 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
        ``clk`` flops.
      - Run 011: the FLAGGED paths' hold at FF in ``make eco-timing``, and sign-off's hold at FF.
 
+   * - R15
+     - At 833 ps, the layout of release 1.2 misses setup at SS by up to 73.7 ps in L1 (out of the SRAMs), L2, L3,
+       S and the score register, and holds the merge by 1.9 ps (run 012).
+     - high
+     - No RTL change. The worst paths are cell delay on regular-threshold cells, with wires under 10 ps, so the
+       fast grade is synthesized and laid out at the 833 ps constraints, which choose faster cells within the 32%
+       SLVT share. Earlier SRAM clocks and moving L3's last adder into the X stage are held in reserve.
+     - Run 012: sign-off of the fast grade, and the stage table of both layouts at 833 ps.
+   * - R16
+     - About 800 cells that synthesis leaves at the top level belong to no unit, so the stage table and the
+       picture cannot say which stage they load at 833 ps.
+     - low
+     - ``make stage-timing`` gives each cell outside the units by name to the unit whose registers its output
+       reaches (583 of release 1.2's 740 to the threshold stage), lists them, and the picture colours them so.
+     - Run 012: the unit table of both layouts.
+   * - R17
+     - R13 held only for the ECO stages, while the fast grade's repair after routing would read the router's
+       extraction, which is about 6 ps pessimistic against sign-off's.
+     - medium
+     - Every routed stage of the fast grade extracts with OpenROAD's extractor set up as sign-off's
+       (``signoff_extraction``), repairs and reports on it. The base layers of release 1.2 keep the router's.
+     - Run 012: the worst ten paths by the flow and by sign-off.

@@ -188,6 +188,61 @@ layout of run 011 (release 1.2) the worst slacks were:
      - +4,612.0 ps
      - +59.6 ps
 
+Fast grade
+----------
+
+Release 2.0 is a fast grade at 1.2 GHz: ``clk`` at 833 ps and ``aclk`` at 1,666 ps, with the same pins, outline,
+abstract and cycle behaviour as release 1.2, so a chip can take either grade into the same floorplan, merger delay
+and firmware. A scorer then takes a pixel every 8 cycles, 150 Mpixel/s, and sixteen take 2.4 Gpixel/s. The same die
+was also signed off against the standard grade's limits and constraints at 941 ps. The port budgets keep their
+shares of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the macro, fast grade
+   * - ``pix_*``
+     - 541.5 ps in and out (65% of 833 ps, rounded up to 0.1 ps)
+   * - ``score_*``
+     - 374.9 ps out (45%)
+   * - ``s_axi_*``
+     - 664.8 ps in and out (39.9% of the 1,666 ps ``aclk`` period)
+   * - ``rst_n``, ``scan_*``
+     - 50% of the period of their clock
+
+``make views`` (``LAYOUT=fast``, the default) writes the fast grade's views into ``build/fast/views/``: the same
+files as above, with the functional models and ``knn_scorer.sdc`` at 833 ps and the shift models and
+``knn_scorer_shift.sdc`` at 10 ns, each Liberty file at SS, TT and FF made in a session with one corner loaded.
+The models of run 012 give ``clk`` a minimum period of 803.7, 650.8 and 567.7 ps at SS, TT and FF (estimates, as
+above), and ``aclk`` 669.9, 460.0 and 341.7 ps.
+
+The scan arcs of the fast grade's shift models, run 012, are the worst over the clock transitions of each table at
+20 ps on the scan port (``scripts/scan_arcs.py``), so they are not comparable with the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_en`` setup
+     - ``scan_en`` hold
+     - ``scan_in`` hold
+   * - SS
+     - 353.7 ps
+     - 127.1 ps
+     - 186.7 ps
+   * - TT
+     - 247.1 ps
+     - 95.3 ps
+     - 134.1 ps
+   * - FF
+     - 187.7 ps
+     - 77.0 ps
+     - 107.3 ps
+
+OpenSTA times every one of the 17 scan ports with ``knn_scorer_shift.sdc`` as delivered: on the layout of run 012
+the worst setup and hold slacks over them are +4,322.6 and +38.4 ps at SS, and +4,625.0 and +13.5 ps at FF.
+
 Abstract
 --------
 

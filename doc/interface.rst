@@ -20,7 +20,7 @@ Ports
    * - ``clk``
      - in
      - south
-     - Core clock, 1.0625 GHz (941 ps).
+     - Core clock, 1.0625 GHz (941 ps), or 1.2 GHz (833 ps) in the fast grade.
    * - ``rst_n``
      - in
      - south
@@ -60,8 +60,8 @@ Ports
    * - ``aclk``
      - in
      - north
-     - Register-port clock, 531.25 MHz, ``clk`` divided by two upstream, rising with every other rising edge of
-       ``clk``.
+     - Register-port clock, 531.25 MHz (600 MHz in the fast grade), ``clk`` divided by two upstream, rising with
+       every other rising edge of ``clk``.
    * - ``s_axi_aresetn``
      - in
      - north
@@ -194,6 +194,12 @@ a release that changes only metal also reads a new value.
    * - 1.2
      - 0x03
      - 0x4B4E0803
+   * - 2.0, the fast grade
+     - 0x03
+     - 0x4B4E0803
+
+Release 2.0 is a fast grade of release 1.2 at 1.2 GHz. Its cycle behaviour, register map and revision are release
+1.2's, so everything in this document holds for both grades when counted in ``clk`` edges. Only the period differs.
 
 ``STATUS`` is read at the read's handshake edge H from core registers, so it gives the state after ``clk`` edge
 H-1: ``SCORES`` counts the scores given at edges up to H-1, and ``BUSY`` is 1 when a pixel accepted at edge H-1 or

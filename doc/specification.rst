@@ -5,8 +5,9 @@ Honeyberry-KNN scorer: specification
 takes a pixel of eight signed 8-bit channels and a 5-bit segment code, forms the exact squared Euclidean distance to
 each of the 64 reference vectors of that segment, and reports the k-th smallest distance with a defect flag. We
 build it as one flat ASAP7 hard macro at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with about 18,000
-cells and eight 256x64 SRAMs. What is seen at the ports and registers is given in :doc:`interface`, and this
-document gives how the block does it.
+cells and eight 256x64 SRAMs. A fast grade of the same function, pins and outline runs at 1.2 GHz (833 ps).
+What is seen at the ports and registers is given in :doc:`interface`, and this document gives how the block does
+it.
 
 Pipeline
 --------
@@ -63,6 +64,78 @@ with each pixel: the lookup register at e+1, then a second register loaded with 
 
 We kept the spare latency as a reserve. Every arithmetic stage (L1, L2, L3, S, M) is cut to about the depth of the
 merge loop, which cannot be split.
+
+Fast grade
+~~~~~~~~~~
+
+The fast grade runs the same pipeline at 833 ps (1.2 GHz), with the same latency of 15 cycles, one merge cycle a
+group and the same port budgets as shares of the period. Timed at 833 ps on sign-off's extraction, the layout of
+release 1.2 misses in five stages, and the stage table below gives the lever for each. In every stage that misses,
+the worst path is cell delay on cells that synthesis had left at the regular threshold voltage, because 941 ps did
+not need faster ones, and wires add under 10 ps. So the lever is the threshold voltage of the critical cells,
+chosen by synthesis at the 833 ps constraints, within the 32% SLVT share. No stage needs restructuring or logic
+moved across a register, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 12
+
+   * - Stage
+     - Release 1.2 at 833 ps
+     - Lever
+     - Fast grade
+   * - SRAM address
+     - +230.8
+     - none needed
+     - +284.0
+   * - SRAM read and L1
+     - -73.2
+     - threshold voltage of the 14 cells after the SRAM. The SRAM's read (240 ps, an estimate) is fixed. Clocking
+       the SRAMs earlier, which the address's slack would allow, is held in reserve.
+     - +32.0
+   * - L2
+     - -73.7
+     - threshold voltage
+     - +33.2
+   * - L3
+     - -69.9
+     - threshold voltage. The X stage's slack could take the last adder, and is held in reserve.
+     - +29.3
+   * - X
+     - +301.0
+     - none needed
+     - +295.9
+   * - S
+     - -65.9
+     - threshold voltage
+     - +37.3
+   * - M
+     - +1.9
+     - threshold voltage. The loop is not split.
+     - +90.2
+   * - Score register
+     - -57.2
+     - threshold voltage
+     - +37.6
+   * - Window read data (``clk`` to ``aclk``)
+     - +56.0
+     - none needed
+     - +144.8
+   * - Register port
+     - +186.7
+     - none needed
+     - +353.6
+   * - Pixel pins in
+     - +10.1
+     - threshold voltage on the acceptance logic
+     - +25.1
+   * - ``pix_ready``, score pins out
+     - +72.3, +187.9
+     - none needed
+     - +87.8, +200.4
+
+Slacks are in ps at SS, worst path of each stage, from ``make stage-timing`` on the final netlist and parasitics.
+The record of run 012 gives the paths.
 
 Units
 -----
@@ -231,6 +304,10 @@ expected twice the cell area and a band of about 19 um between the SRAM rows. At
 42 um leave only 4 um, which their 2 um halos fill, so the pixel broadcast and the distances cross over the SRAMs
 on M5 to M7. The SRAMs block only M1 to M4.
 
+The fast grade keeps this core, 3,283 sites by 328 rows, rather than sizing it from its own cells, and places every
+pin where release 1.2 has it. Its regions are sized from its own units' areas, so the east strip is slightly wider
+and the SRAMs of columns 2 and 3 stand 0.43 um further west than in release 1.2.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -379,7 +456,10 @@ function, so they are counted apart.
 
 The merge's compare, rank and select logic is optimized together with the threshold stage, so their counts are
 given together, with the cells that synthesis leaves at the top level (804 at 8 lanes, mostly inverters at flop
-outputs).
+outputs). ``make stage-timing`` gives each such cell to the unit whose registers it reaches.
+
+The fast grade's synthesis of the release 1.2 RTL at 833 ps gives 18,730 cells at 8 lanes, 3.5% more than at
+941 ps, with 10.3% SLVT, 30.5% LVT and 59.3% RVT cells, and 6.9% SLVT after the layout.
 
 Power
 -----
@@ -395,4 +475,7 @@ reason from a report, a review or a failing test, named in its commit. Two have 
 from the ``rst_n`` pin to the core's indicator flop, for the placement timing of run 006, and in release 1.1 the
 revision number moved into tie cells behind ``knn_revision``, so that a fix in metal alone can change it. Release 1.2
 adds ``STATUS.FLAGGED`` and the revision 0x03 as a patch of the frozen RTL (``eco/flagged/rtl.patch``), made in
-metal on the release 1.1 base layers. ``rtl/`` stays the RTL of the base layers, so that the flow rebuilds them.
+metal on the release 1.1 base layers. Release 2.0 is a base-layer respin, so ``rtl/`` and ``tb/`` now hold release
+1.2's RTL and bench, with ``knn_flagged`` folded in. The release 1.1 sources, from which the base layers of release 1.2
+are still built, are recovered by taking the patches out in reverse, and checked against
+``eco/flagged/base_sources.sha256``. The fast grade changes no RTL.

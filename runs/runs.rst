@@ -106,6 +106,14 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,341 um2, 57.7%
+   * - `012-fast-grade <012-fast-grade.rst>`_
+     - GDS, sign-off of both grades (open: gatesim), own checks
+     - +25.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 3,366 um2, 57.8%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them. The
@@ -115,4 +123,6 @@ tie cells and ``scan_en`` timed in shift mode, and runs/signoff.csv holds its fi
 from our margins report on the flow's extraction; sign-off read +34.3 ps and +12.8 ps. Run 011 is release 1.2: the
 fix of ``STATUS.FLAGGED`` in metal and vias on run 010's base layers, which the flow rebuilt byte for byte. Its
 figures come from OpenROAD's extraction, which agrees with sign-off's to 0.1 ps on its worst paths, and the global
-route of the fix's touched nets ended with no overflow.
+route of the fix's touched nets ended with no overflow. Run 012 is release 2.0, the fast grade: release 1.2's RTL laid out at
+833 ps on release 1.2's outline and pins, with every routed stage on OpenROAD's extraction. Its WNS is at 833 ps;
+the same die reads +62.9 ps against the standard grade's 941 ps.

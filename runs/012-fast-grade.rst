@@ -1,0 +1,228 @@
+012: fast grade at 833 ps (release 2.0)
+========================================
+
+Release 2.0 is a fast grade of release 1.2 at 1.2 GHz (833 ps), a base-layer respin of the same RTL on the same
+outline and pins. The head's ``rtl/`` and ``tb/`` became release 1.2's, with ``knn_flagged`` folded in, and
+``LAYOUT=fast`` lays them out with the fast grade's constraints.
+
+Timing plan
+-----------
+
+We timed the routed layout of release 1.2 (run 011, final DEF ``188be2c6...``) at 833 ps with the fast grade's
+functional constraints, on its OpenROAD extraction, which agrees with sign-off's (review row R13), at SS with
+uncertainty and OCV, by ``make stage-timing LAYOUT=eco STAGE_SDC=constraints/knn_scorer_fast_func.sdc``. Each row
+is the worst path of the stage:
+
+::
+
+    Stage             Slack(ps)     Data  Cells Cell(ps) Wire(ps)  Startpoint                                Endpoint
+    SRAM address          230.8    745.6      7    363.6     47.1  u_input.sram_write_data[62]               g_sram[7]/wd_in[62]
+    SRAM read             -73.2   1065.2     14    572.9      7.4  g_sram[5]/rd_out[40]                      g_lane[5].u_lane.magnitude[44]
+    L2                    -73.7   1072.5     16    711.6      2.8  g_lane[5].u_lane.magnitude[57]            g_lane[5].u_lane.square[118]
+    L3                    -69.9   1079.7     18    723.1      2.8  g_lane[6].u_lane.square[107]              g_lane[6].u_lane.distance[15]
+    X                     301.0    663.1      3    280.0     14.9  g_lane[5].u_lane.distance[10]             u_sorter.candidate[257]
+    S                     -65.9   1076.0     20    701.6      5.8  u_sorter.candidate[96]                    u_sorter.smallest[60]
+    M                       1.9   1007.5     14    625.6      8.2  u_sorter.smallest[20]                     u_merge.list[60]
+    score                 -57.2   1071.6     16    689.9      8.1  u_sorter.smallest[20]                     u_threshold.score_dist[5]
+    window read data       56.0    818.0      8    434.4     48.7  u_input.sram_write_data[62]               u_regport.g_read_data[7].data[2]
+    register port         186.7   1540.8     14    715.4      7.2  s_axi_wvalid                              u_regport.segment_write[3]
+    port to core          101.5    847.3      8    567.8     26.6  u_regport.window_byte_enable[9]           u_input.sram_write_data[14]
+    pixel pins in          10.1    982.5      7    191.4      2.5  pix_valid                                 u_input.issuing_address
+    pix_ready out          72.3    438.3      2     91.6      1.4  u_input.pix_ready                         pix_ready
+    score pins out        187.9    489.4      2    127.7      2.9  u_threshold.score_dist[14]                score_dist[14]
+    Clock: clk registers mean arrival 228.7 ps; SRAMs from -0.1 to +4.3 ps of it
+
+L1's worst path is the SRAM read. The SRAM's clock-to-output is 240 ps (its typical view, derated by 10%), and
+the 14 cells after it take 573 ps. Five stages miss by 57 to 74 ps and the merge holds by 1.9 ps. In every one of
+them the path is cell delay, with 3 to 8 ps of wire, and the cells are mostly regular threshold voltage: synthesis
+at 941 ps had picked 69% RVT, 25% LVT and 6% SLVT cells, since the longer period did not need faster ones.
+
+The levers, per stage, in the order we would use them:
+
+* L1 (SRAM read), L2, L3, S, score and the pixel inputs: the threshold voltage of the critical cells, by
+  synthesizing at the 833 ps constraints. One step from RVT to LVT takes about 20% off a cell, more than the
+  deficit of any stage. The SLVT share may reach 32%.
+* SRAM read, in reserve: the SRAMs are clocked at the registers' mean arrival, and the address side has 231 ps to
+  spare, so their clocks could be moved earlier.
+* L3, in reserve: the X stage has 301 ps, the trip across the die, and could take L3's last adder.
+* M: the merge loop is one cycle by architecture and is not split. The lever is the threshold voltage too; the
+  next group's compare against the list could move into the sort stage if that were not enough.
+* Window read data, register port, the crossings and the output pins have 56 ps or more and need nothing.
+
+No RTL change was planned, because the first lever answers every stage, and none was made. Cycle behaviour,
+latency (15) and the register map are release 1.2's.
+
+Attempt 1: synthesis and layout at 833 ps
+-----------------------------------------
+
+Synthesis of ``rtl/`` at the fast constraints gave 18,730 cells (18,722 by sign-off's count, against 18,097 at
+941 ps) and chose 30.5% LVT, 59.3% RVT and 10.3% SLVT cells. The floorplan keeps release 1.2's core (3,283 sites by
+328 rows, die 181.6 x 92.9 um) and places every pin from ``flow/pins_release_1_2.csv``. The regions are still
+sized from each unit's area, so the SRAMs of columns 2 and 3 stand 0.43 um further west than in release 1.2
+(103.248 and 141.264 um).
+
+The flow's timing by stage, at SS (flow's extraction after routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the flow
+     - Setup
+     - Hold
+     - Note
+   * - Placement, before repair
+     - -41.5 ps
+     - +8.6 ps
+     - within 5% of 833 ps (41.65 ps). Worst: ``u_input.score_count[15]``, the core reset's trip to the input
+       strip and a ripple carry. Stage spread 78.2 ps.
+   * - Clock tree, after repair
+     - +10.0 ps
+     - +10.1 ps (FF)
+     - the setup margin of the repair
+   * - Routing
+     - +22.8 ps
+     - +6.4 ps (FF, shift)
+     -
+   * - ECO repair and finish
+     - +27.8 ps
+     - +10.2 ps (FF)
+     - stage spread 57.2 ps
+
+Every routed stage of the fast grade takes its parasitics from OpenROAD's extractor set up as sign-off's (review
+row R17). On the final layout the flow's and sign-off's extraction give the same slack to 0.1 ps at the worst ten
+endpoints (``make worst-paths``):
+
+::
+
+    # setup slack at SS (ps) on: build/fast/pnr/final.spef build/signoff/knn_scorer_fast/parasitics/SS.spef
+    u_input.in_flight[1]$_DFF_P_/D                               25.1     25.1
+    g_lane[5].u_lane.distance[15]$_DFF_P_/D                      29.3     29.3
+    u_input.in_flight[0]$_DFF_P_/D                               31.1     31.1
+    g_lane[5].u_lane.distance[9]$_DFF_P_/D                       31.9     31.9
+    g_lane[6].u_lane.magnitude[47]$_DFF_P_/D                     32.0     32.0
+    g_lane[2].u_lane.square[43]$_DFF_P_/D                        33.2     33.2
+    g_lane[5].u_lane.distance[17]$_DFF_P_/D                      34.5     34.5
+    g_lane[6].u_lane.square[103]$_DFF_P_/D                       34.8     34.8
+    g_lane[7].u_lane.distance[17]$_DFF_P_/D                      35.8     35.8
+    u_sorter.smallest[48]$_DFF_P_/D                              37.3     37.3
+
+A first pass of the same layout with the router's extraction after routing read +21.8 ps at the finish, against
++25.1 ps by sign-off's extraction on the same final DEF. The setting was changed before any sign-off run.
+
+Stage by stage
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2 at 833 ps
+     - Release 2.0
+   * - SRAM address
+     - +230.8
+     - +284.0
+   * - SRAM read, L1
+     - -73.2
+     - +32.0
+   * - L2
+     - -73.7
+     - +33.2
+   * - L3
+     - -69.9
+     - +29.3
+   * - X
+     - +301.0
+     - +295.9
+   * - S
+     - -65.9
+     - +37.3
+   * - M
+     - +1.9
+     - +90.2
+   * - Score register
+     - -57.2
+     - +37.6
+   * - Window read data
+     - +56.0
+     - +144.8
+   * - Register port
+     - +186.7
+     - +353.6
+   * - Port to core (``aclk`` to ``clk``)
+     - +101.5
+     - +196.9
+   * - Pixel pins in
+     - +10.1
+     - +25.1
+   * - ``pix_ready`` out
+     - +72.3
+     - +87.8
+   * - Score pins out
+     - +187.9
+     - +200.4
+
+Slacks in ps at SS. Paths into and out of an SRAM are estimates. In release 2.0 the SRAMs are clocked 3.7 to 7.2 ps
+before the registers' mean arrival.
+
+Cells outside the units
+-----------------------
+
+Synthesis leaves cells at the top level that belong to no unit by name, 740 in release 1.2 and 762 here, and the
+layout adds its own (repair, hold, clock and scan enable buffers). ``make stage-timing`` gives each to the unit
+whose registers its output reaches, following other such cells up to 32 levels, and the README picture colours
+them so. In release 1.2, 583 of the 740 serve the threshold stage, where synthesis merged the merge's ranks and
+the k select:
+
+::
+
+    Unit        By name  Synthesis   Layout    Total
+    input           800         25      654     1479
+    lane0 .. 7     1367 to 1396 each, 0 to 22 of synthesis, 63 to 231 of the layout
+    merge            77          0       11       88
+    regport        2727         53      600     3380
+    sorter         1830          0      287     2117
+    threshold       764        583      224     1571
+    total         17472        740     2933    21145
+
+Outline and pins
+----------------
+
+The fast grade's core is release 1.2's (3,283 sites by 328 rows), and the floorplan places each of the 232 signal
+pins from ``flow/pins_release_1_2.csv``, which ``scripts/pin_list.py`` writes from release 1.2's routed DEF (``make
+pin-list LAYOUT=eco``). ``make check-fast-lef`` compares the fast grade's abstract with release 1.2's, which it
+builds from the fix's layout, pin by pin, and fails a copy with one pin shape moved by a site.
+
+Sources and release 1.2
+-----------------------
+
+``rtl/`` and ``tb/`` now hold release 1.2's RTL and bench, and ``tb/`` equals the locked bench (``signoff lock``:
+LOCK PASS, 13 locked files). Release 1.1's sources are made in ``build/base/src`` by applying the fix's patches in
+reverse, and ``sha256sum -c`` against ``eco/flagged/base_sources.sha256`` must pass before synthesis. The fix's
+final DEF is checked against ``eco/flagged/eco_final_def.sha256`` after the splice. ``make eco LAYOUT=eco`` from an
+empty build folder at commit 67a47e4 rebuilt both layouts to their released digests in 12 minutes::
+
+    ECO: base layout digest d2e78f44037239c2372895228cd18b48ac013d72504f921e348c415b777fbcfe, as released
+    ECO: final DEF 188be2c62aedd764..., as released
+
+Each of the three digest checks failed once on a damaged input: a changed digest line and a changed line in
+``rtl/knn_lane.sv`` both stopped the recovery of the sources, and a line added to the final DEF failed its check.
+
+Bench on netlists
+-----------------
+
+Sign-off's ``gatesim`` runs the locked bench on the synthesized and the final netlist from three random starts and
+from all ones. The synthesized netlist passes all 48 runs. The final netlist passes from the first and third
+random starts and from all ones, and fails every one of the 12 bench runs from the second start, at one sample::
+
+    ERROR cycle 2 (1250): score_valid: after edge 1 is 1, expected 0
+    ERROR cycle 2 (1250): score stream: score after edge 1 with no pixel in flight
+
+The bench holds ``rst_n`` low from time zero, so edge 1 is the first edge that samples it low, edge l of the
+interface's core reset. At edge l the interface still delivers a score that is in flight, because the in-reset
+indicator is a flop and ``score_valid`` is low only from edge l+1. The random start puts a score in flight, and
+the final netlist delivers it. The bench, written for a start from zero, expects none. A design that dropped the
+score at edge l would break the delivery rule that the bench's ``test=core_reset`` holds in mid-traffic, and no
+logic can tell a power-up from a core reset at that edge, since only the ``rst_n`` pin is known there. The release
+1.2 layout passed from the same starts (run 011), so its random states held no score in flight at edge 1. The bench is locked, so
+the item is listed in ``signoff/pending`` for ``knn_scorer_fast`` and ``knn_scorer-fast``, and no run was made to
+find a layout whose random state passes.
