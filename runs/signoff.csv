@@ -39,3 +39,44 @@ knn_scorer-eco,setup_slack_ns,0.034339
 knn_scorer-eco,synth_cells,18097
 knn_scorer-eco,timed_endpoints,21667
 knn_scorer-eco,wire_length_um,238950
+knn_scorer-fast,bench_cycles_per_pixel,8
+knn_scorer-fast,bench_lanes,8
+knn_scorer-fast,bench_latency_cycles,15
+knn_scorer-fast,bench_workload_end_ns,10746.7
+knn_scorer-fast,bench_workload_start_ns,2925.1
+knn_scorer-fast,cell_area_um2,3365.91
+knn_scorer-fast,core_area_um2,15700.1
+knn_scorer-fast,die_area_um2,16867.2
+knn_scorer-fast,excepted_endpoints,0
+knn_scorer-fast,exceptions,2
+knn_scorer-fast,hold_slack_ns,0.010243
+knn_scorer-fast,latency_excess_cycles,-7
+knn_scorer-fast,latency_spread_cycles,0
+knn_scorer-fast,period_ns,0.941
+knn_scorer-fast,pixel_period_excess_cycles,0
+knn_scorer-fast,power_mw,62.6203
+knn_scorer-fast,setup_slack_ns,0.062858
+knn_scorer-fast,synth_cells,18722
+knn_scorer-fast,timed_endpoints,21676
+knn_scorer-fast,wire_length_um,241708
+knn_scorer_fast,bench_cycles_per_pixel,8
+knn_scorer_fast,bench_lanes,8
+knn_scorer_fast,bench_latency_cycles,15
+knn_scorer_fast,bench_workload_end_ns,9513.28
+knn_scorer_fast,bench_workload_start_ns,2589.38
+knn_scorer_fast,cell_area_um2,3365.91
+knn_scorer_fast,core_area_um2,15700.1
+knn_scorer_fast,die_area_um2,16867.2
+knn_scorer_fast,excepted_endpoints,0
+knn_scorer_fast,exceptions,2
+knn_scorer_fast,hold_slack_ns,0.010243
+knn_scorer_fast,latency_excess_cycles,-7
+knn_scorer_fast,latency_spread_cycles,0
+knn_scorer_fast,period_ns,0.833
+knn_scorer_fast,pixel_period_excess_cycles,0
+knn_scorer_fast,pixel_rate_mpixel_s,150.06
+knn_scorer_fast,power_mw,70.6913
+knn_scorer_fast,setup_slack_ns,0.025358
+knn_scorer_fast,synth_cells,18722
+knn_scorer_fast,timed_endpoints,21676
+knn_scorer_fast,wire_length_um,241708
