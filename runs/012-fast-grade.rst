@@ -184,6 +184,20 @@ the k select:
     threshold       764        583      224     1571
     total         17472        740     2933    21145
 
+The same table for release 2.0 (``build/fast/pnr/checks/stages_knn_scorer_fast_func.units.rpt``), where 604 of
+the 762 serve the threshold stage::
+
+    Unit        By name  Synthesis   Layout    Total
+    input           792         18      578     1388
+    lane0 .. 7     1436 to 1464 each, 0 to 35 of synthesis, 71 to 285 of the layout
+    merge            77          0       11       88
+    flagged           3          6       10       19
+    regport        2727         55      572     3354
+    sorter         1871          0      233     2104
+    threshold       733        604      186     1523
+    reset, port, spare 224 by name, 41 of the layout
+    total         18038        762     2750    21550
+
 Outline and pins
 ----------------
 
@@ -199,10 +213,19 @@ Sources and release 1.2
 LOCK PASS, 13 locked files). Release 1.1's sources are made in ``build/base/src`` by applying the fix's patches in
 reverse, and ``sha256sum -c`` against ``eco/flagged/base_sources.sha256`` must pass before synthesis. The fix's
 final DEF is checked against ``eco/flagged/eco_final_def.sha256`` after the splice. ``make eco LAYOUT=eco`` from an
-empty build folder at commit 67a47e4 rebuilt both layouts to their released digests in 12 minutes::
+empty build folder at commit 2ffb2c0 rebuilt both layouts to their released digests in 12 minutes, and the clean
+run of release 2.0 at 0499a98 did so again, where ``check-fast-lef`` makes release 1.2's abstract::
 
     ECO: base layout digest d2e78f44037239c2372895228cd18b48ac013d72504f921e348c415b777fbcfe, as released
     ECO: final DEF 188be2c62aedd764..., as released
+
+The first run of ``check-fast-lef`` failed: the make of release 1.2 that it starts inherited the fast grade's
+``GRADE_SETTINGS`` from the environment, so the base layers were laid out with the fast core, pins and extraction,
+and the edit stage stopped because the change list made from them differed from the committed one. Every layout
+but the fast one now sets the variable empty (commit adafcfa). The stage stamps hash the files that a stage reads,
+not the environment, so the wrongly built base stayed up to date by its stamps until its folder was removed. Since
+the fix the Makefile sets the variable for every layout, and the grade's files are among the stamped inputs of the
+fast layout alone.
 
 Each of the three digest checks failed once on a damaged input: a changed digest line and a changed line in
 ``rtl/knn_lane.sv`` both stopped the recovery of the sources, and a line added to the final DEF failed its check.
@@ -226,3 +249,47 @@ logic can tell a power-up from a core reset at that edge, since only the ``rst_n
 1.2 layout passed from the same starts (run 011), so its random states held no score in flight at edge 1. The bench is locked, so
 the item is listed in ``signoff/pending`` for ``knn_scorer_fast`` and ``knn_scorer-fast``, and no run was made to
 find a layout whose random state passes.
+
+Sign-off
+--------
+
+``make signoff`` from an empty ``build/`` at commit 0499a98 (synthesis and layout 4 min, sign-off 15 min) built the
+fast layout three times to the same final DEF (``65baa910...``) in this work. Sign-off passed every check but
+``record``, which had no row for the new name, and ``gatesim``, which is open::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  gatesim      12 of 24 items passed
+    PASS  goals        8 of 8 items passed
+    figures: ... period_ns=0.833 setup_slack_ns=0.025358 hold_slack_ns=0.010243 ... power_mw=70.69 ...
+      pixel_rate_mpixel_s=150.06
+    SIGNOFF FAIL knn_scorer_fast (not signed off): 27 passed; failed: record; open: gatesim
+
+The own checks that followed passed 17 of 17, with ``check-fast-lef`` rebuilding release 1.2 to both digests. The
+whole target took 52 minutes, beside a sign-off run. On the same layout, ``--record`` wrote the rows of both names
+to ``runs/signoff.csv``, and ``--release`` failed on the open item alone::
+
+    SIGNOFF OPEN knn_scorer_fast (not signed off): 27 passed; open: gatesim; not applicable: ... record
+    SIGNOFF OPEN knn_scorer-fast (not signed off): 27 passed; open: gatesim; not applicable: ... record
+    PASS  record       23 of 23 items passed
+    FAIL  gatesim      12 of 24 items passed
+    SIGNOFF FAIL knn_scorer_fast (not signed off): 28 passed; failed: gatesim (--release)
+
+Against the standard grade's limits the same die reads +62.9 ps of setup at SS, where the pixel inputs bind,
+because their 612 ps budget outside grows by 70.5 ps while the period grows by 108 ps. Power is 62.6 mW at
+1.0625 GHz and the static drop 0.65% (estimates).
+
+Not run
+-------
+
+* No RTL change was made, so no change needed an equivalence proof against release 1.2's RTL. The fast grade's
+  placed netlist was proved equal to ``rtl/`` by ``make eq-layout`` in the test command.
+* The levers held in reserve (earlier SRAM clocks, L3's last adder moved into the X stage, the merge's next-group
+  compare in the sort stage) were not tried, since the first attempt met 833 ps; no second or third attempt was
+  made.
+* No layout was run to look for a random state that passes ``gatesim``.
+* Release 1.1 (``LAYOUT=base``) was rebuilt to its digest as the base of release 1.2, and not signed off again.
+  ``LAYOUT=respin`` was not rebuilt.

@@ -4,121 +4,135 @@
 sensor tap. Each pixel brings eight signed 8-bit test-minus-reference channels and a 5-bit segment code. The block
 forms the exact squared Euclidean distance to the 64 reference vectors of that segment, and reports the k-th
 smallest (k from 1 to 4 per segment) with a defect flag when it exceeds the segment's threshold. It is an ASAP7
-hard macro at 1.0625 GHz (SS, 0.63 V, 100 C): eight distance lanes, eight 256x64 SRAMs, a sorter, a running merge
-and an AXI4-Lite register port. A pixel is accepted every 8 cycles and scored exactly 15 cycles later. `STATUS.FLAGGED` tells
-firmware whether any pixel was flagged since its last read.
+hard macro (SS, 0.63 V, 100 C) with eight distance lanes, eight 256x64 SRAMs, a sorter, a running merge and an
+AXI4-Lite register port. A pixel is accepted every 8 cycles and scored exactly 15 cycles later. `STATUS.FLAGGED`
+tells firmware whether any pixel was flagged since its last read. The standard grade runs at 1.0625 GHz (941 ps,
+133 Mpixel/s) and the fast grade of release 2.0 at 1.2 GHz (833 ps, 150 Mpixel/s), with the same function, pins
+and outline.
 
 ![Placed cells of the routed layout coloured by unit, SRAMs outlined, pins as ticks](doc/layout.png)
 
-The cells of the routed layout of release 1.2 are coloured by unit, with the eight SRAMs outlined, the spare cells in
-magenta, the 20 spares that the fix took in cyan, and every signal pin drawn as a tick. The pixel pins are on the west edge beside the input stage, and the SRAMs stand in
-two rows of four (0 to 3 in the south, 4 to 7 in the north), each lane in a column just west of its own SRAM. The
-east column holds the sorter in the south, the merge and threshold above it beside the score pins, and the register
-port in the north-east corner under the AXI4-Lite pins. Grey cells belong to no unit by name (clock tree, repair and
-hold buffers, port buffers, and the cells that synthesis left outside the units, mostly inverters at flop outputs).
-The picture is made by `make doc/layout.png` from the routed layout and the fix's change list.
+The cells of the fast grade's routed layout (run 012) are coloured by unit, with the eight SRAMs outlined, the spare
+cells in magenta and every signal pin drawn as a tick. The pixel pins are on the west edge beside the input stage,
+and the SRAMs stand in two rows of four (0 to 3 in the south, 4 to 7 in the north), each lane in a column just west
+of its own SRAM. The east column holds the sorter in the south, the merge and threshold above it beside the score
+pins, and the register port in the north-east corner under the AXI4-Lite pins. Cells that belong to no unit by name
+(clock tree, repair and hold buffers, and the cells that synthesis left at the top level) take the colour of the
+unit whose registers their outputs reach, as `make stage-timing` assigns them. The 57 grey cells are the core
+reset's and those whose outputs reach only pins or spare cells.
+The picture is made by `make doc/layout.png` from the routed layout.
 
 ## Status
 
-Release 1.2 is the layout of run 011, built from commit 5861a95 by `make signoff` from an empty `build/`: the
-release 1.1 layout, rebuilt and checked against its released digest, with `STATUS.FLAGGED` and revision 0x03 made in
-metal and vias alone (M1 to M4 and V1 to V3) from 20 of its spare cells. No cell was added, removed, resized or
-moved. On it, `signoff run signoff/knn_scorer_eco.toml` gave **SIGNOFF PASS** (29 checks passed, with `--record`
-for the new name's first rows), and `signoff run signoff/knn_scorer_eco.toml --release` gave **SIGNOFF PASS** (30
-passed). The project's own checks passed 17 of 18; the one that failed, `eq-eco`, is the open item below. The ID register reads revision 0x03. Run records are in
-[runs/](runs/runs.rst).
+Release 2.0 is the fast grade, the layout of run 012, built from commit 0499a98 by `make signoff` from an empty
+`build/`: the release 1.2 RTL, unchanged, synthesized and laid out at 833 ps on release 1.2's outline and pins. It
+is **not signed off**. On it, `signoff run signoff/knn_scorer_fast.toml --record` gave SIGNOFF OPEN (27 checks
+passed), and `signoff run signoff/knn_scorer_fast_standard.toml --record`, the same layout against the standard
+grade's limits at 941 ps (`knn_scorer-fast`), gave SIGNOFF OPEN (27 passed). In both, the one check that did not
+pass is `gatesim`, which is listed in `signoff/pending`: the locked bench judges `score_valid` at the first edge of
+the power-up reset, before the reset has acted, and the final netlist fails there from one of its four starts
+(below). `signoff run signoff/knn_scorer_fast.toml --release` allows no open item, and gave SIGNOFF FAIL (28 passed,
+`gatesim` failed). The project's own checks passed 17 of 17. Run records are in [runs/](runs/runs.rst).
 
-`LAYOUT` chooses what `make signoff` and the own checks judge: `eco` (the default) is release 1.2, `base` is release
-1.1 (the layout that the flow builds from `rtl/`, on which the fix is made), and `respin` lays out the release 1.2 RTL
-from scratch, as a base-layer respin that is not a release. Release 1.1 is run 010 at commit 1bd5678 (revision 0x02),
-and the flow of this commit still rebuilds its final DEF byte for byte. Release 1.0 is run 009 at commit 6ef9f56
-(revision 0x01).
+`LAYOUT` chooses what `make signoff` and the own checks judge: `fast` (the default) is release 2.0, `eco` is
+release 1.2 (run 011 at commit 5861a95, revision 0x03, signed off), `base` is release 1.1 (run 010 at commit
+1bd5678, revision 0x02), and `respin` lays out `rtl/` at 941 ps as a base-layer respin that is not a release.
+Release 1.0 is run 009 at commit 6ef9f56 (revision 0x01). `make signoff LAYOUT=eco` still rebuilds release 1.2
+from an empty `build/`, and checks both its base layers and its final DEF against the released digests.
 
-Changed since release 1.1:
+Changed since release 1.2:
 
-- `STATUS` bit 17, `FLAGGED`, reports scores given with `score_flag` 1, read-to-clear. Every flagged score is
-  reported by exactly one `STATUS` read whose data the master takes. A register-port reset loses none, and a core
-  reset drops those not yet reported. The cycle rules are in the interface, the registers in the specification.
-- The RTL change after freeze is a patch, `eco/flagged/rtl.patch`, applied to a copy of `rtl/`, which stays the
-  RTL of the base layers. The bench change is `eco/flagged/bench.patch` on a copy of `tb/`. Reason in the commit and
-  the review table (R10 to R12, R14).
-- The ECO stages (`flow/metal_eco*.tcl`, `make eco`) apply the generated change list `eco/flagged/change_list.csv`
-  to the spares by name, and route only the touched nets, with every other wire held. `make check-spares` knows
-  the change list.
-- The ECO's parasitics come from OpenROAD's extractor, set up as sign-off's: the router's own read the worst path
-  5.8 ps slower than sign-off on release 1.1 (review table R13).
+- `rtl/` and `tb/` hold release 1.2's RTL and bench, with `knn_flagged` folded in. Release 1.1's sources, on which
+  release 1.2's base layers stand, are recovered by taking the fix's patches out in reverse, and checked against
+  `eco/flagged/base_sources.sha256`.
+- The fast grade (`LAYOUT=fast`) synthesizes and lays out at 833 ps with `constraints/knn_scorer_fast_func.sdc`,
+  whose port budgets keep the standard grade's shares of the period, and keeps release 1.2's core and every pin's
+  place (`flow/pins_release_1_2.csv`, generated by `make pin-list`). No RTL changed: at 833 ps the release 1.2
+  layout missed by up to 73.7 ps, all in cell delay on regular-threshold cells, and synthesis at the new period
+  chose faster cells (the timing plan is in the specification's pipeline section and in run 012).
+- Every routed stage of the fast grade takes its parasitics from OpenROAD's extractor set up as sign-off's, which
+  agrees with sign-off to 0.1 ps on the worst ten endpoints (review row R17).
+- `make stage-timing` gives the worst path of every stage, the SRAM paths, crossings and pins, and each cell's unit.
+  `check-layout` adds the leakage by threshold flavour.
 
 Figures marked *estimate* rest on the SRAM's typical-only views: its timing view, derated by 10% at SS and FF,
-and its power, to which the specification's 3 mW per SRAM is added.
+and its power, to which the specification's 3.4 mW per SRAM at 1.2 GHz is added.
 
 Open, or not measured:
 
-- The equivalence checker gives no answer (exit 2) on the ECO's edited netlist against the release 1.2 RTL: the
-  read data registers of bits 0 and 17, whose logic the fix changes, stay undecided. Sign-off's equivalence proves
-  the final netlist equal to the release 1.2 synthesis at every register, and the checker proves that synthesis
-  equal to the RTL. Listed in `signoff/pending`.
-- Every path into or out of an SRAM is an estimate (per-stage slack report, run 011).
-- Power and static IR drop are estimates for the same reason. The drop is fed over the macro's M9 pins with ideal
-  supplies, as a chip's grid would feed it; a bump map of the chip was not modelled.
+- Sign-off's `gatesim` fails the final netlist of the fast layout from its second random start, in each of the
+  12 bench runs and at one point: after the first `clk` edge of the power-up reset, `score_valid` is 1 where the
+  locked bench expects 0. The interface delivers a score that is in flight at that edge, the first edge where
+  `rst_n` is sampled low, because the core reset acts from the next one, and the random start holds such a score.
+  No design can tell a power-up from a core reset there, and the bench is locked, so the item is listed in
+  `signoff/pending` for both grades' runs. The synthesized netlist from all four starts, and the final netlist from
+  the other three, pass.
+- The equivalence checker gives no answer (exit 2) on release 1.2's edited netlist against the release 1.2 RTL
+  (`eq-eco`, `LAYOUT=eco`). Sign-off's equivalence proves that netlist equal to the release 1.2 synthesis at every
+  register, and the checker proves the synthesis equal to the RTL.
+- No draw of sign-off's mutants has yet put a `knn_flagged` mutant among the 20 control mutants, so the control
+  share is not shown to cover it. In the draws so far those mutants fell among the 30 over all modules and were
+  caught.
+- Every path into or out of an SRAM is an estimate, and so are power and static IR drop. The drop is fed over the
+  macro's M9 pins with ideal supplies; a bump map of the chip was not modelled.
 - The flat-timing script has nothing to judge, because the block is one level with no hardened partition.
-- The `scan_en` tree spreads its arrivals over 247 ps at SS (run 011), and 216 SE pins sit behind a third level. Shift
-  timing meets with 4.19 ns to spare, so the tree was left as built.
-- The cell count is about 18,100 by the sign-off's count, against the plan's 50,000: the plan overestimated the
+- The `scan_en` tree spreads its arrivals over 228 ps at SS (run 012). Shift timing meets with 4.32 ns to spare,
+  so the tree was left as built.
+- The cell count is about 18,700 by the sign-off's count, against the plan's 50,000: the plan overestimated the
   lanes. Eight lanes is the largest legal count, so nothing was added.
-- About 800 cells that synthesis left at the top level, mostly inverters at flop outputs, belong to no unit by
-  name. The picture draws them grey.
-- The respin layout (`make finish LAYOUT=respin`) was built through GDS once and not signed off.
+- The respin layout (`make finish LAYOUT=respin`) was built through GDS once in release 1.2 and not signed off.
 
 ## Targets
 
-Figures come from run 011 (release 1.2, layout from commit 5861a95) and its sign-off unless another source is named.
+Figures come from run 012 (release 2.0, layout from commit 0499a98) and its sign-off, in the fast grade at 833 ps
+and, for the same die, in the standard grade at 941 ps, unless another source is named.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock | 941 ps | setup +34.3 ps at SS, func | sign-off slack |
-| Hold | met at SS and FF | +12.8 ps (FF), +40.0 ps (SS), both modes | sign-off slack |
-| Shift mode | 10 ns, hold met | setup +4.19 ns, hold +12.8 ps, `scan_en` timed | sign-off slack |
-| SRAM paths | met | setup +34.8 ps out of SRAM 5 (SS), hold +19.4 ps into SRAM 0 (FF), *estimate* | per-stage slack report |
-| FLAGGED paths | met | setup +358.2 ps at SS, hold +41.5 ps at FF, into the spare flops | `make eco-timing` |
-| Metal-only fix | no cell added, removed, resized or moved | 0, 0, 0, 0; 37 nets rerouted; M1 to M4 and V1 to V3 changed, M5 to M9 and V4 to V8 held | sign-off frozen |
-| Placed timing | within 5% of the period before repair | +27.9 ps at SS (base layout) | flow, placement |
-| Latency | at most 22, the same for every pixel | 15 on every pixel | bench, `test=workload` and all runs |
-| Throughput | 8 cycles a pixel at 8 lanes | 8 | bench, `test=workload` |
-| Lanes | 4 to 8 | 8 | bench, ID register |
-| Outline | about 2:1 at 53%; die 16,300 to 17,400 um2 | 181.6 x 92.9 um (16,867 um2), 53% at the floorplan, 57.7% final | sign-off goals, flow |
-| Signal layers | M1 to M7, M8/M9 for power | M2 to M7 used | sign-off routing |
-| Static IR drop | 2.5% per rail | 0.64%, *estimate* | sign-off ir |
-| Power | none | 62.3 mW, of which SRAMs 49.1 mW, *estimate* | sign-off power, `test=workload` |
-| SLVT share | at most 32% of cells | 2.1% | `make check-layout` |
-| Stage balance | within 140 ps | 75.6 ps spread (L1, L2, L3, S, M, score) | per-stage slack report |
-| Data-flop fanout | at most 24 loads | 21 | flop fanout report |
-| Clock skew, clk / aclk | 30 ps (own) | 13.6 / 8.0 ps at SS | `make check-layout-timing` |
-| Port registers | within 47 ps of the mean arrival | 5.6 ps | sign-off clocks |
-| Scan | full scan, 8 chains, no clock mixing | 3,967 flops (8 spare, 3 of them taken by the fix), 7 chains on clk, 1 on aclk, shift simulation passes | `make check-scan` |
-| Spare cells | about 1% of the cells, every unit region | 208 cells; 20 taken by the fix, 188 left (158 gates, 5 flops) | `make check-spares` |
-| Reset | no control output unknown after reset | none unknown, RTL and routed netlist | `make check-reset-x` |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 85% of all, 70% in control | 100% and 100% | sign-off mutants |
-| Cells | at most 36,000 | 18,097 synthesized (release 1.2 RTL) | sign-off size |
+| Target | Limit (fast / standard) | Fast grade, 833 ps | Standard grade, 941 ps | Source |
+|---|---|---|---|---|
+| Clock | 833 ps / 941 ps | setup +25.4 ps at SS, func | +62.9 ps | sign-off slack |
+| Hold | met at SS and FF | +10.2 ps (FF), +21.6 ps (SS), both modes | the same | sign-off slack |
+| Shift mode | 10 ns, hold met | setup +4.32 ns, hold +10.2 ps, `scan_en` timed | the same | sign-off slack |
+| Pixel rate | at least 150 Mpixel/s (fast) | 150.06 | 132.8 | sign-off goals |
+| Placed timing | within 5% of the period before repair | -41.5 ps at SS (5% is 41.65 ps) | | flow, placement |
+| Latency | at most 22, the same for every pixel | 15 on every pixel | 15 | bench, all runs |
+| Throughput | 8 cycles a pixel at 8 lanes | 8 | 8 | bench, `test=workload` |
+| Lanes | 8 (fast), 4 to 8 | 8 | 8 | bench, ID register |
+| Outline | die of release 1.2 | 181.6 x 92.9 um (16,867 um2), 53.4% at the floorplan, 57.8% final | the same | sign-off goals, flow |
+| Pins | release 1.2's, pin by pin | equal | equal | `make check-fast-lef` |
+| Signal layers | M1 to M7, M8/M9 for power | M2 to M7 used | the same | sign-off routing |
+| Static IR drop | 2.5% per rail | 0.73%, *estimate* | 0.65%, *estimate* | sign-off ir |
+| Power | none | 70.7 mW at 1.2 GHz, of which SRAMs 55.4 mW, *estimate* | 62.6 mW | sign-off power, `test=workload` |
+| SLVT share | at most 32% of cells | 6.9%; TT leakage 29.7 uW, of which SLVT adds 16.1 uW over LVT | the same | `make check-layout` |
+| Stage balance | within 140 ps | 60.9 ps spread (L1, L2, L3, S, M, score) | | `make check-layout-timing` |
+| Data-flop fanout | at most 24 loads | 22 | the same | flop fanout report |
+| Clock skew, clk / aclk | 30 ps (own) | 14.6 / 7.1 ps at SS | the same | `make check-layout-timing` |
+| Port registers | within 5% or 30 ps of the mean arrival | 11.2 ps | the same | sign-off clocks |
+| Scan | full scan, 8 chains, no clock mixing | 3,970 flops (8 spare), 7 chains on clk, 1 on aclk, shift simulation passes | the same | `make check-scan` |
+| Spare cells | about 1% of the cells, every unit region | 208 cells, none taken | the same | `make check-spares` |
+| Reset | no control output unknown after reset | none unknown, RTL and routed netlist | the same | `make check-reset-x` |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | the same | sign-off drc, lvs |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants | 85% of all, 70% in control | 100% and 100% | 100% and 100% | sign-off mutants |
+| Bench on netlists | passes from every start | synthesized: all; final: fails from the second random start | the same | sign-off gatesim, listed |
+| Cells | at most 36,000 | 18,722 synthesized | the same | sign-off size |
 
 ## Own checks
 
 `make own-checks` runs the checks that the sign-off command does not make, each with a test on damaged inputs that
-must fail it. With `LAYOUT=eco` they judge the fix's layout and add three checks of the fix.
+must fail it. With `LAYOUT=fast` they judge the fast grade's layout and add the stage timing and the comparison of
+its abstract with release 1.2's. With `LAYOUT=eco` they judge release 1.2 and add its three checks of the fix.
 
-| Check | What it holds | Result on run 011 |
+| Check | What it holds | Result on run 012 |
 |---|---|---|
 | `check-floorplan` | utilization, keep-outs, pin sides, SRAM orientation, scan chains, routing layers | pass, 63 items |
-| `check-layout` | data-flop fanout, SLVT share, routed utilization | 21 loads, 2.1%, 57.7% |
-| `check-layout-timing` | clock skew at each corner, stage spread | 13.6 ps at SS, 75.5 ps |
-| `check-scan` | a shift simulation through every chain of the routed netlist | 8 chains, 3,967 flops |
+| `check-layout` | data-flop fanout, SLVT share and its leakage, routed utilization | 22 loads, 6.9%, 57.8% |
+| `check-layout-timing` | clock skew at each corner, stage spread | 14.6 ps at SS, 60.9 ps |
+| `check-scan` | a shift simulation through every chain of the routed netlist | 8 chains, 3,970 flops |
 | `check-reset-x` | a four-state simulation: no control output unknown after reset, RTL and routed netlist | 953 samples known |
-| `check-spares` | every unused spare as in release 1.1, every taken spare listed in the change list and on its nets | 24 items |
+| `check-spares` | every spare as placed and tied, none taken | 23 items |
 | `views` | the views against the netlist, LEF and DEF, both modes' constraints read back, the scan arcs, the 16 scan port paths in OpenSTA, and the four reports | pass, 39 items |
-| `eq-eco` | the equivalence checker on the edited netlist against the release 1.2 RTL | no answer (exit 2), listed in `signoff/pending` |
-| `eq-eco-synth` | the equivalence checker on the release 1.2 synthesis against its RTL | equivalent |
-| `check-eco-lef` | the fix's abstract equals the base layout's, pin by pin | pass, and fails a copy with one pin shape moved |
+| `stage-timing` | the worst path of every stage, the SRAM paths, crossings and pins at SS, and each cell's unit | 17 groups |
+| `check-fast-lef` | the fast abstract equals release 1.2's, pin by pin | 234 pins, outline and blockages equal; fails a copy with one pin moved |
 | damaged-input tests | each check above fails on a damaged copy of its input | 8 of 8 |
 
 ## Building
@@ -129,19 +143,23 @@ Verilator and Python 3. The ASAP7 platform is read where it is installed (`$FLOW
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 7 minutes): model checks, the release 1.2 bench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the floorplan and spare cell checks |
-| `make finish` | Synthesis and the base layout to GDS, each stage redone only when its inputs' content changed |
-| `make eco` | The metal-only fix on the base layout, through its GDS in `build/eco/` |
-| `make signoff` | The layout as far as needed, the whole sign-off, then the own checks; `LAYOUT=base` signs off release 1.1 |
-| `make views` | The hand-off views in `build/views/`: LEF, SS/TT/FF Liberty and SDC of each mode, netlist, SPEF, GDS, and the per-stage slack, flop fanout and margin reports |
+| `make ci` | The test command (about 8 minutes): model checks, the bench with coverage and mutants, the fast grade's flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the floorplan and spare cell checks |
+| `make finish` | Synthesis and the layout to GDS, each stage redone only when its inputs' content changed |
+| `make signoff` | The layout as far as needed, the whole sign-off, then the own checks; `LAYOUT=eco` signs off release 1.2 and `LAYOUT=base` release 1.1 |
+| `make views` | The hand-off views in `build/fast/views/` (`build/views/` for release 1.2): LEF, SS/TT/FF Liberty and SDC of each mode, netlist, SPEF, GDS, and the per-stage slack, flop fanout and margin reports |
+| `make stage-timing` | The stage table and the unit of every cell; `STAGE_SDC=` times the layout at another period |
+| `make eco LAYOUT=eco` | Release 1.2: the base layers of release 1.1 and the metal-only fix, through its GDS in `build/eco/` |
 
 `build/` holds every generated file and is not committed.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): pipeline, units, memories, clocks, resets, test, floorplan and size.
+- [doc/specification.rst](doc/specification.rst): pipeline and the fast grade's timing plan, units, memories,
+  clocks, resets, test, floorplan and size.
 - [doc/interface.rst](doc/interface.rst): ports, registers and every cycle rule, with the outcome where requests meet.
-- [doc/integration.rst](doc/integration.rst): clocks, port budgets, start-up, the views, derates, abstract, power and scan.
+- [doc/integration.rst](doc/integration.rst): clocks, port budgets, start-up, the views of both grades, derates,
+  abstract, power and scan.
 - [doc/design_review.rst](doc/design_review.rst): the review's cases, their fixes and the runs that cover them.
-- [eco/flagged/](eco/flagged/): the fix of release 1.2: RTL and bench patches, the design file of its sign-off, the
-  change list with its generator, and the digest of the base layout.
+- [eco/flagged/](eco/flagged/): the fix of release 1.2: RTL and bench patches, the design file of release 1.1's
+  sign-off, the change list with its generator, and the digests of release 1.1's sources, its base layout and the
+  fix's final layout.
