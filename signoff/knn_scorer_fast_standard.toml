@@ -19,6 +19,14 @@ sdc = ["constraints/knn_scorer_func.sdc"]
 name = "shift"
 sdc = ["constraints/knn_scorer_shift.sdc"]
 
+# DIRECTED BENCHES
+
+# STATUS.FLAGGED across register-port resets that drop a STATUS response, with and without a flagged score.
+[[extra_bench]]
+top = "knn_flagged_reset_tb"
+files = ["tests/knn_flagged_reset_tb.sv"]
+plusargs = ["+test=flagged_reset"]
+
 # MACROS
 
 [[macro]]
