@@ -168,3 +168,18 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - Every routed stage of the fast grade extracts with OpenROAD's extractor set up as sign-off's
        (``signoff_extraction``), repairs and reports on it. The base layers of release 1.2 keep the router's.
      - Run 012: the worst ten paths by the flow and by sign-off.
+   * - R18
+     - A ``STATUS`` read that reports no flagged score and whose response a register-port reset drops was never
+       followed by another read, so a ``pending`` set by every read would pass (a surviving mutant, run 012).
+     - medium
+     - No design change. A directed bench beside the locked one drops such responses 0 to 3 ``aclk`` cycles after
+       the handshake, with no score, with a flagged score and after it was reported, and reads ``STATUS`` again.
+     - ``tests/knn_flagged_reset_tb.sv``, an extra bench of the fast layout's sign-off; run 012's mutant draw with
+       seed 5.
+   * - R19
+     - From a random power-up state, the final netlist of the fast layout can give a score at the first edge of
+       the power-up reset, where the interface still delivers a score in flight; the locked bench expects none.
+     - low
+     - No design change: no logic can tell a power-up from a core reset at that edge, and the interface's rule
+       for a core reset in traffic needs the delivery. Listed in ``signoff/pending`` against the locked bench.
+     - Run 012: sign-off's ``gatesim`` from its second random start.

@@ -32,7 +32,7 @@ is the worst path of the stage:
     score pins out        187.9    489.4      2    127.7      2.9  u_threshold.score_dist[14]                score_dist[14]
     Clock: clk registers mean arrival 228.7 ps; SRAMs from -0.1 to +4.3 ps of it
 
-L1's worst path is the SRAM read. The SRAM's clock-to-output is 240 ps (its typical view, derated by 10%), and
+L1's worst path is the SRAM read. The SRAM's clock-to-output is 240 ps (its typical view with the 10% derate), and
 the 14 cells after it take 573 ps. Five stages miss by 57 to 74 ps and the merge holds by 1.9 ps. In every one of
 them the path is cell delay, with 3 to 8 ps of wire, and the cells are mostly regular threshold voltage: synthesis
 at 941 ps had picked 69% RVT, 25% LVT and 6% SLVT cells, since the longer period did not need faster ones.
@@ -40,8 +40,9 @@ at 941 ps had picked 69% RVT, 25% LVT and 6% SLVT cells, since the longer period
 The levers, per stage, in the order we would use them:
 
 * L1 (SRAM read), L2, L3, S, score and the pixel inputs: the threshold voltage of the critical cells, by
-  synthesizing at the 833 ps constraints. One step from RVT to LVT takes about 20% off a cell, more than the
-  deficit of any stage. The SLVT share may reach 32%.
+  synthesizing at the 833 ps constraints. At SS, an LVT cell takes 19 to 24% less than its RVT twin and an SLVT
+  cell 32 to 38% less (``FAx1``, ``AND2x2``, ``INVx1`` and ``AO21x1`` in the kit's Liberty, at the middle of their
+  tables), more than the deficit of any stage, which is 5 to 7% of its data arrival time. The SLVT share may reach 32%.
 * SRAM read, in reserve: the SRAMs are clocked at the registers' mean arrival, and the address side has 231 ps to
   spare, so their clocks could be moved earlier.
 * L3, in reserve: the X stage has 301 ps, the trip across the die, and could take L3's last adder.
@@ -106,8 +107,11 @@ endpoints (``make worst-paths``):
     g_lane[7].u_lane.distance[17]$_DFF_P_/D                      35.8     35.8
     u_sorter.smallest[48]$_DFF_P_/D                              37.3     37.3
 
-A first pass of the same layout with the router's extraction after routing read +21.8 ps at the finish, against
-+25.1 ps by sign-off's extraction on the same final DEF. The setting was changed before any sign-off run.
+The flow's own finish report reads +27.8 ps, not +25.1 ps, on the one input path among them: its port delay counts
+from the register nearest the mean clock arrival, and the flow's session, with SS and FF loaded, puts that arrival
+2.7 ps earlier (245.2 against 247.9 ps) than OpenSTA with SS alone, as sign-off times it. A first pass of the same
+layout with the router's extraction after routing read +21.8 ps at the finish, against +25.1 ps by sign-off's
+extraction on the same final DEF. The setting was changed before any sign-off run.
 
 Stage by stage
 --------------
@@ -278,9 +282,39 @@ to ``runs/signoff.csv``, and ``--release`` failed on the open item alone::
     FAIL  gatesim      12 of 24 items passed
     SIGNOFF FAIL knn_scorer_fast (not signed off): 28 passed; failed: gatesim (--release)
 
+The directed bench of ``tests/knn_flagged_reset_tb.sv`` was added to both configurations after these runs (see
+Mutants). With it, ``--only coverage,mutants`` of both configurations on the same layout at commit 3cdc5c1 passed
+again (100% of lines and branches, 30 of 30 and 20 of 20 mutants).
+
 Against the standard grade's limits the same die reads +62.9 ps of setup at SS, where the pixel inputs bind,
 because their 612 ps budget outside grows by 70.5 ps while the period grows by 108 ps. Power is 62.6 mW at
 1.0625 GHz and the static drop 0.65% (estimates).
+
+Mutants
+-------
+
+Sign-off's own draw caught 30 of 30 mutants and 20 of 20 in control logic. Two more draws of the fast layout's
+configuration (``--only mutants --seed 4`` and ``--seed 5``) looked again for a ``knn_flagged`` mutant among the
+control ones: in both, the ``knn_flagged`` mutants fell among the 30 over all modules (one with seed 4, two with
+seed 5), so the control share is still not shown to cover it. Seed 4 caught every mutant. Seed 5 left three alive
+(29 of 30 and 18 of 20, above the bars):
+
+* ``knn_flagged.sv:37``, ``seen_or_new`` stuck at 1 in ``pending``'s set term, so every ``STATUS`` read sets
+  ``pending``. The locked bench drops a ``STATUS`` response by a register-port reset only while a flagged score is
+  pending, so the false ``pending`` was never read. ``tests/knn_flagged_reset_tb.sv``, an extra bench of both
+  configurations, drops responses 0 to 3 ``aclk`` cycles after the handshake with no score, with a flagged score
+  and after it was reported, and reads ``STATUS`` again each time. It passes on ``rtl/``, fails the mutant at 8
+  reads, and the seed 5 draw with it caught the mutant.
+* ``knn_input.sv:218``, the core reset of ``stage_first`` removed. The first flags of the pixels in flight then
+  shift out by edge l+7 instead of being cleared at l+3, while ``stage_valid`` is cleared, and the sorter and merge
+  act on a first flag only beside a valid group. The first group of a pixel accepted after the reset reaches the
+  last stage at edge m+9 at the earliest. No pin shows it, and a bench may
+  not look inside the design, so no test answers it.
+* ``knn_input.sv:132``, ``window_waiting`` held for as long as the window request is. The window read then repeats
+  every cycle until the request falls, on the same word, and a write merges the same bytes into it again.
+  ``pix_ready`` follows the request alone, so no pin shows the repeated SRAM cycles either.
+
+The last two are listed as survivors that no bench at the pins can catch; neither was proved equivalent.
 
 Not run
 -------

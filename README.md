@@ -71,8 +71,13 @@ Open, or not measured:
   (`eq-eco`, `LAYOUT=eco`). Sign-off's equivalence proves that netlist equal to the release 1.2 synthesis at every
   register, and the checker proves the synthesis equal to the RTL.
 - No draw of sign-off's mutants has yet put a `knn_flagged` mutant among the 20 control mutants, so the control
-  share is not shown to cover it. In the draws so far those mutants fell among the 30 over all modules and were
-  caught.
+  share is not shown to cover it. In the draws so far, with seeds 4 and 5 in run 012, those mutants fell among the
+  30 over all modules.
+- The mutant draw with seed 5 (run 012) left two control mutants in `knn_input` alive, the core reset of
+  `stage_first` removed and `window_waiting` held while the window request is. Neither changes a pin in any case
+  that we could construct, and a bench may not look inside the design, so no test answers them. Neither was proved
+  equivalent. A third survivor of that draw, in `knn_flagged`, is caught by the directed bench
+  `tests/knn_flagged_reset_tb.sv`.
 - Every path into or out of an SRAM is an estimate, and so are power and static IR drop. The drop is fed over the
   macro's M9 pins with ideal supplies; a bump map of the chip was not modelled.
 - The flat-timing script has nothing to judge, because the block is one level with no hardened partition.
