@@ -111,7 +111,7 @@ and, for the same die, in the standard grade at 941 ps, unless another source is
 | Stage balance | within 140 ps | 60.9 ps spread (L1, L2, L3, S, M, score) | | `make check-layout-timing` |
 | Data-flop fanout | at most 24 loads | 22 | the same | flop fanout report |
 | Clock skew, clk / aclk | 30 ps (own) | 14.6 / 7.1 ps at SS | the same | `make check-layout-timing` |
-| Port registers | within 5% or 30 ps of the mean arrival | 11.2 ps | the same | sign-off clocks |
+| Port registers | within 5% of the period of the mean arrival (41.7 ps; 47 ps at 941 ps) | 11.2 ps | the same | sign-off clocks |
 | Scan | full scan, 8 chains, no clock mixing | 3,970 flops (8 spare), 7 chains on clk, 1 on aclk, shift simulation passes | the same | `make check-scan` |
 | Spare cells | about 1% of the cells, every unit region | 208 cells, none taken | the same | `make check-spares` |
 | Reset | no control output unknown after reset | none unknown, RTL and routed netlist | the same | `make check-reset-x` |
