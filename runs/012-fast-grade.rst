@@ -217,8 +217,8 @@ Sources and release 1.2
 LOCK PASS, 13 locked files). Release 1.1's sources are made in ``build/base/src`` by applying the fix's patches in
 reverse, and ``sha256sum -c`` against ``eco/flagged/base_sources.sha256`` must pass before synthesis. The fix's
 final DEF is checked against ``eco/flagged/eco_final_def.sha256`` after the splice. ``make eco LAYOUT=eco`` from an
-empty build folder at commit 2ffb2c0 rebuilt both layouts to their released digests in 12 minutes, and the clean
-run of release 2.0 at 0499a98 did so again, where ``check-fast-lef`` makes release 1.2's abstract::
+empty build folder rebuilt both layouts to their released digests in 12 minutes, and every clean run of release 2.0
+did so again, where ``check-fast-lef`` makes release 1.2's abstract::
 
     ECO: base layout digest d2e78f44037239c2372895228cd18b48ac013d72504f921e348c415b777fbcfe, as released
     ECO: final DEF 188be2c62aedd764..., as released
@@ -226,7 +226,7 @@ run of release 2.0 at 0499a98 did so again, where ``check-fast-lef`` makes relea
 The first run of ``check-fast-lef`` failed: the make of release 1.2 that it starts inherited the fast grade's
 ``GRADE_SETTINGS`` from the environment, so the base layers were laid out with the fast core, pins and extraction,
 and the edit stage stopped because the change list made from them differed from the committed one. Every layout
-but the fast one now sets the variable empty (commit adafcfa). The stage stamps hash the files that a stage reads,
+but the fast one now sets the variable empty (commit 3c0a84f). The stage stamps hash the files that a stage reads,
 not the environment, so the wrongly built base stayed up to date by its stamps until its folder was removed. Since
 the fix the Makefile sets the variable for every layout, and the grade's files are among the stamped inputs of the
 fast layout alone.
@@ -246,45 +246,49 @@ random starts and from all ones, and fails every one of the 12 bench runs from t
 
 The bench holds ``rst_n`` low from time zero, so edge 1 is the first edge that samples it low, edge l of the
 interface's core reset. At edge l the interface still delivers a score that is in flight, because the in-reset
-indicator is a flop and ``score_valid`` is low only from edge l+1. The random start puts a score in flight, and
-the final netlist delivers it. The bench, written for a start from zero, expects none. A design that dropped the
-score at edge l would break the delivery rule that the bench's ``test=core_reset`` holds in mid-traffic, and no
-logic can tell a power-up from a core reset at that edge, since only the ``rst_n`` pin is known there. The release
-1.2 layout passed from the same starts (run 011), so its random states held no score in flight at edge 1. The bench is locked, so
-the item is listed in ``signoff/pending`` for ``knn_scorer_fast`` and ``knn_scorer-fast``, and no run was made to
+indicator is a flop and ``score_valid`` is low only from edge l+1. The random start puts a score in flight, and the
+final netlist delivers it. The bench, written for a start from zero, expects none. A design that dropped the score
+at edge l would break the delivery rule that the bench's ``test=core_reset`` holds in mid-traffic, and no logic can
+tell a power-up from a core reset at that edge, since only the ``rst_n`` pin is known there. The release 1.2 layout
+passed from the same starts (run 011), so its random states held no score in flight at edge 1. The bench is locked,
+so the item is listed in ``signoff/pending`` for ``knn_scorer_fast`` and ``knn_scorer-fast``, and no run was made to
 find a layout whose random state passes.
 
 Sign-off
 --------
 
-``make signoff`` from an empty ``build/`` at commit 0499a98 (synthesis and layout 4 min, sign-off 15 min) built the
-fast layout three times to the same final DEF (``65baa910...``) in this work. Sign-off passed every check but
-``record``, which had no row for the new name, and ``gatesim``, which is open::
+``make signoff`` from an empty ``build/`` at commit 382a7c0 is run 012: synthesis and layout in 4 minutes, then
+sign-off and the own checks, 56 minutes in all beside other sign-off runs. The fast layout came out with the same
+final DEF (``65baa910...``) in all three builds made with the final flow, two of them from an empty ``build/``.
+Sign-off passed every check but ``gatesim``, which is open, and the own checks passed 17 of 17, with
+``check-fast-lef`` rebuilding release 1.2 to both digests::
 
     PASS  slack        36 of 36 items passed
     PASS  clocks       16 of 16 items passed
-    PASS  power        4 of 4 items passed
-    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
     PASS  mutants      2 of 2 items passed
     OPEN  gatesim      12 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
     PASS  goals        8 of 8 items passed
-    figures: ... period_ns=0.833 setup_slack_ns=0.025358 hold_slack_ns=0.010243 ... power_mw=70.69 ...
-      pixel_rate_mpixel_s=150.06
-    SIGNOFF FAIL knn_scorer_fast (not signed off): 27 passed; failed: record; open: gatesim
-
-The own checks that followed passed 17 of 17, with ``check-fast-lef`` rebuilding release 1.2 to both digests. The
-whole target took 52 minutes, beside a sign-off run. On the same layout, ``--record`` wrote the rows of both names
-to ``runs/signoff.csv``, and ``--release`` failed on the open item alone::
-
-    SIGNOFF OPEN knn_scorer_fast (not signed off): 27 passed; open: gatesim; not applicable: ... record
-    SIGNOFF OPEN knn_scorer-fast (not signed off): 27 passed; open: gatesim; not applicable: ... record
     PASS  record       23 of 23 items passed
-    FAIL  gatesim      12 of 24 items passed
-    SIGNOFF FAIL knn_scorer_fast (not signed off): 28 passed; failed: gatesim (--release)
+    figures: ... period_ns=0.833 setup_slack_ns=0.025358 hold_slack_ns=0.010243 ... power_mw=70.691 ...
+      pixel_rate_mpixel_s=150.06
+    SIGNOFF OPEN knn_scorer_fast (not signed off): 28 passed; open: gatesim
 
-The directed bench of ``tests/knn_flagged_reset_tb.sv`` was added to both configurations after these runs (see
-Mutants). With it, ``--only coverage,mutants`` of both configurations on the same layout at commit 3cdc5c1 passed
-again (100% of lines and branches, 30 of 30 and 20 of 20 mutants).
+The rows of both names in ``runs/signoff.csv`` were written by ``--record`` on an earlier clean build with the same
+final DEF, before the directed bench was added; both of those runs ended SIGNOFF OPEN with 27 checks passed and
+``gatesim`` open. On the layout of run 012, coverage (319 of 319 lines, 74 of 74 branches) and mutants (30 of 30,
+20 of 20) include the directed bench, and the release bars fail on the open item alone::
+
+    signoff run signoff/knn_scorer_fast.toml --release
+    FAIL  gatesim      12 of 24 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF FAIL knn_scorer_fast (not signed off): 28 passed; failed: gatesim
+
+``signoff run signoff/knn_scorer_fast_standard.toml`` on the layout of run 012 ended the same way::
+
+    SIGNOFF OPEN knn_scorer-fast (not signed off): 28 passed; open: gatesim
 
 Against the standard grade's limits the same die reads +62.9 ps of setup at SS, where the pixel inputs bind,
 because their 612 ps budget outside grows by 70.5 ps while the period grows by 108 ps. Power is 62.6 mW at

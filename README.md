@@ -24,15 +24,15 @@ The picture is made by `make doc/layout.png` from the routed layout.
 
 ## Status
 
-Release 2.0 is the fast grade, the layout of run 012, built from commit 0499a98 by `make signoff` from an empty
+Release 2.0 is the fast grade, the layout of run 012, built from commit 382a7c0 by `make signoff` from an empty
 `build/`: the release 1.2 RTL, unchanged, synthesized and laid out at 833 ps on release 1.2's outline and pins. It
-is **not signed off**. On it, `signoff run signoff/knn_scorer_fast.toml --record` gave SIGNOFF OPEN (27 checks
-passed), and `signoff run signoff/knn_scorer_fast_standard.toml --record`, the same layout against the standard
-grade's limits at 941 ps (`knn_scorer-fast`), gave SIGNOFF OPEN (27 passed). In both, the one check that did not
-pass is `gatesim`, which is listed in `signoff/pending`: the locked bench judges `score_valid` at the first edge of
-the power-up reset, before the reset has acted, and the final netlist fails there from one of its four starts
-(below). `signoff run signoff/knn_scorer_fast.toml --release` allows no open item, and gave SIGNOFF FAIL (28 passed,
-`gatesim` failed). The project's own checks passed 17 of 17. Run records are in [runs/](runs/runs.rst).
+is **not signed off**. In that run `signoff run signoff/knn_scorer_fast.toml` gave SIGNOFF OPEN (28 checks passed),
+and on the same layout `signoff run signoff/knn_scorer_fast_standard.toml`, the die against the standard grade's
+limits at 941 ps (`knn_scorer-fast`), gave SIGNOFF OPEN (28 passed). In both, the one check that did not pass is `gatesim`, which
+is listed in `signoff/pending`: the locked bench judges `score_valid` at the first edge of the power-up reset,
+before the reset has acted, and the final netlist fails there from one of its four starts (below). `signoff run
+signoff/knn_scorer_fast.toml --release` allows no open item, and gave SIGNOFF FAIL (28 passed, `gatesim` failed). The project's own checks
+passed 17 of 17. Run records are in [runs/](runs/runs.rst).
 
 `LAYOUT` chooses what `make signoff` and the own checks judge: `fast` (the default) is release 2.0, `eco` is
 release 1.2 (run 011 at commit 5861a95, revision 0x03, signed off), `base` is release 1.1 (run 010 at commit
@@ -89,7 +89,7 @@ Open, or not measured:
 
 ## Targets
 
-Figures come from run 012 (release 2.0, layout from commit 0499a98) and its sign-off, in the fast grade at 833 ps
+Figures come from run 012 (release 2.0, layout from commit 382a7c0) and its sign-off, in the fast grade at 833 ps
 and, for the same die, in the standard grade at 941 ps, unless another source is named.
 
 | Target | Limit (fast / standard) | Fast grade, 833 ps | Standard grade, 941 ps | Source |
