@@ -168,6 +168,7 @@ module knn_scorer_tb;
   bit        scores_known;
   bit        busy_now;
   bit        busy_known;
+  int        power_up_edge;             // the first edge that samples rst_n low, 0 before it
 
   // FLAGGED: flagged scores that no STATUS read has reported yet, and those that a STATUS read reported whose data
   // the master has not yet taken
@@ -277,6 +278,7 @@ module knn_scorer_tb;
     scores_known = 1'b0;
     busy_now = 1'b0;
     busy_known = 1'b0;
+    power_up_edge = 0;
     flag_unreported = 1'b0;
     flag_carried = 1'b0;
     flag_known = 1'b0;
@@ -471,6 +473,10 @@ module knn_scorer_tb;
   function automatic void check_core(int n);
     if (smp_pix_ready !== exp_pix_ready)
       fail("pix_ready", $sformatf("after edge %0d is %b, expected %b", n - 1, smp_pix_ready, exp_pix_ready));
+    // At the power-up reset the score outputs show the power-up state after edge l, and the core reset acts on
+    // them from edge l+1 (pix_ready from edge l)
+    if (power_up_edge == 0 || n - 1 < power_up_edge + 1)
+      return;
     if (smp_score_valid !== exp_score_valid)
       fail("score_valid", $sformatf("after edge %0d is %b, expected %b", n - 1, smp_score_valid, exp_score_valid));
     if (exp_score_valid && !exp_score_known) begin
@@ -973,6 +979,8 @@ module knn_scorer_tb;
     indicator_before = indicator;
     outstanding_before = (port_state == PORT_WAIT);
     rst_seen[n % 64] = (smp_rst_n === 1'b1);
+    if (power_up_edge == 0 && !rst_seen[n % 64])
+      power_up_edge = n;
     if (cycle[0])
       port_edge(n);
     core_edge(n, indicator_before, outstanding_before);
