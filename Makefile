@@ -12,9 +12,11 @@ BUILD  := build
 #   respin  a full layout of rtl/ at 941 ps (build/respin), a base-layer respin and not a release
 LAYOUT ?= fast
 
-# The RTL and bench of rtl/ and tb/ are those of release 1.2. Release 1.1's, from which the base layers are built,
-# are recovered from them by taking the fix's patches out, and checked against their committed digests.
+# The RTL of rtl/ is release 1.2's, and the bench of tb/ release 1.2's with the power-up correction of release 2.1.
+# Release 1.1's sources, from which the base layers are built, are recovered from them by taking the bench's
+# correction and then the fix's patches out, and checked against their committed digests.
 ECO_FIX        := eco/flagged
+BENCH_FIX      := eco/bench_power_up.patch
 ECO_DIR        := build/eco
 BASE_SRC       := build/base/src
 BASE_DESIGN    := $(ECO_FIX)/base_design.json
@@ -57,7 +59,7 @@ endif
 export GRADE_SETTINGS
 EARLY_CONFIG := $(if $(filter fast,$(LAYOUT)),$(SIGNOFF_CONFIG),signoff/knn_scorer.toml)
 
-.PHONY: all base-sources model cases bench signoff own-checks signoff-function signoff-early ci clean
+.PHONY: all base-sources model cases bench bench-starts signoff own-checks signoff-function signoff-early ci clean
 all: synth
 
 include tools/tools.mk
@@ -67,10 +69,12 @@ include flow/metal_eco.mk
 
 # SOURCES OF RELEASE 1.1
 
-$(BASE_SRC)/stamp: $(ECO_FIX)/rtl.patch $(ECO_FIX)/bench.patch $(ECO_FIX)/base_sources.sha256 $(wildcard rtl/*.sv tb/*.sv)
+$(BASE_SRC)/stamp: $(BENCH_FIX) $(ECO_FIX)/rtl.patch $(ECO_FIX)/bench.patch $(ECO_FIX)/base_sources.sha256 \
+  $(wildcard rtl/*.sv tb/*.sv)
 	@rm -rf $(BASE_SRC)
 	@mkdir -p $(BASE_SRC)
 	cp -r rtl tb $(BASE_SRC)/
+	patch -R -p1 -s -d $(BASE_SRC) < $(BENCH_FIX)
 	patch -R -p1 -s -d $(BASE_SRC) < $(ECO_FIX)/bench.patch
 	patch -R -p1 -s -d $(BASE_SRC) < $(ECO_FIX)/rtl.patch
 	cd $(BASE_SRC) && sha256sum --quiet -c $(CURDIR)/$(ECO_FIX)/base_sources.sha256
@@ -91,6 +95,17 @@ model:
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+# THE BENCH FROM POWER-UP STATES
+
+# The bench on the RTL from all ones and from random power-up states, of which gate-level simulation at sign-off
+# takes three: no output may be judged before its domain's reset has acted, and the design must act by the
+# interface's edges from any state.
+BENCH_DESIGN := $(if $(filter fast,$(LAYOUT)),design_fast.json,design.json)
+BENCH_STARTS ?= 64
+
+bench-starts:
+	scripts/bench_starts.sh $(BUILD)/bench_starts $(BENCH_DESIGN) $(BENCH_STARTS) workload
 
 # SIGN-OFF
 
@@ -128,7 +143,7 @@ signoff-early: $(PNR_DIR)/4_place.odb
 # CONTINUOUS INTEGRATION
 
 # Each step runs even when one before it failed, and the last line counts them.
-CI_STEPS := model signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
+CI_STEPS := model bench-starts signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
   check-floorplan-damaged check-spares-placed
 
 ci:

@@ -45,3 +45,21 @@ mode = "func"
 workload = "test=workload,period_ns=0.833"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# FAULTS
+
+# The bench judges score_valid and the score stream from edge l+1 of the power-up reset, where the core reset has
+# acted. A score register that has lost the core's in-reset indicator presents a score held by the power-up state
+# after edge l+1: the bench fails it on the RTL from some random power-up states, and in gate-level simulation at
+# the core reset in mid-run.
+[[fault]]
+name = "power_up_score_valid_rtl"
+patch = "tests/faults/power_up_score_valid.patch"
+command = "make bench-starts"
+says = "score_valid: after edge 2 is 1, expected 0"
+
+[[fault]]
+name = "power_up_score_valid_gates"
+patch = "tests/faults/power_up_score_valid.patch"
+build = "make synth"
+fails = "gatesim:synth/test=core_reset,period_ns=0.833"
