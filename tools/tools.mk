@@ -108,3 +108,15 @@ $(EQ_DIR)/eco/pass: $(EQ_DIR)/eco/exit_code
 # The release 1.2 synthesis against its RTL, with the stages of that synthesis
 eq-eco-synth:
 	@$(MAKE) --no-print-directory eq SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eq_synth RTL_FILES="$(ECO_RTL_FILES)"
+
+# Sequential proofs of mutants that the benches leave alive: each patch of tests/mutants/ against rtl/ (a run of
+# about an hour each, not part of the sign-off or the test command).
+EQ_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch)))
+
+.PHONY: eq-mutants $(addprefix eq-mutant-,$(EQ_MUTANTS))
+eq-mutants: $(addprefix eq-mutant-,$(EQ_MUTANTS))
+
+$(addprefix eq-mutant-,$(EQ_MUTANTS)): eq-mutant-%:
+	@mkdir -p build/eq_mutants
+	tools/eq_mutant.sh tests/mutants/$*.patch build/eq_mutants/$* $(LANES) $(FUNC_SDC) $(RTL_FILES) \
+	  > build/eq_mutants/$*.log 2>&1; status=$$?; cat build/eq_mutants/$*.log; exit $$status
