@@ -24,6 +24,13 @@ top = "knn_flagged_reset_tb"
 files = ["tests/knn_flagged_reset_tb.sv"]
 plusargs = ["+test=flagged_reset"]
 
+# SEGMENT byte strobes and the edge at which a SEGMENT write applies, on every segment and byte lane;
+# STATUS.SCORES through 8,192 scores; the merge's first group of a pixel that follows a nearer one.
+[[extra_bench]]
+top = "knn_config_paths_tb"
+files = ["tests/knn_config_paths_tb.sv"]
+plusargs = ["+test=config_paths"]
+
 # MACROS
 
 [[macro]]
