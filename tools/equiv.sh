@@ -64,6 +64,9 @@ cp -r "$stages" "$work/in/stages"
 
 # JOB
 
+# EQ_MODE, EQ_RESET and EQ_RESET_CYCLES, where set, give the claim a mode and a reset held for that many cycles
+# (the mutant proofs: both designs after the power-up reset). Unset, the job is the one of every other proof.
+
 quoted_libs=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -72,7 +75,7 @@ input_paths:
 verilog_design1_top: 'knn_scorer'
 verilog_design2_top: 'knn_scorer'
 liberty_files: [${quoted_libs%, }]
-mode: replace
+mode: ${EQ_MODE:-replace}
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'aclk']
@@ -84,6 +87,9 @@ budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
+if [ -n "${EQ_RESET:-}" ]; then
+  printf 'reset: %s\nreset_cycles: %s\n' "$EQ_RESET" "${EQ_RESET_CYCLES:-8}" >> "$work/job.yaml"
+fi
 
 cd "$work"
 eqcheck --config job.yaml
