@@ -181,5 +181,19 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
        the power-up reset, where the interface still delivers a score in flight; the locked bench expects none.
      - low
      - No design change: no logic can tell a power-up from a core reset at that edge, and the interface's rule
-       for a core reset in traffic needs the delivery. Listed in ``signoff/pending`` against the locked bench.
+       for a core reset in traffic needs the delivery. Listed in ``signoff/pending`` against the locked bench
+       in release 2.0; release 2.1 corrects the bench (R20).
      - Run 012: sign-off's ``gatesim`` from its second random start.
+   * - R20
+     - The bench judged ``score_valid`` and the score stream from edge l of the power-up reset, where the outputs
+       follow the power-up state. Sign-off's ``gatesim`` of the fast layout's final netlist from its second
+       random start failed all 12 runs at edge 1 (``score_valid`` 1, a score with no pixel in flight), and the
+       RTL failed from 5 of 60 random starts in Verilator.
+     - medium
+     - The bench judges ``score_valid``, the score data and the score stream from edge l+1 of the power-up reset,
+       ``pix_ready`` from edge l and the register port's outputs from its first sampled edge, as before; resets in
+       traffic keep every expectation. The specification, the interface and the integration notes state the
+       power-up case. ``make bench-starts`` runs the bench on the RTL from 65 power-up states, and a planted
+       fault (the score register without the in-reset indicator) must fail it at edge l+1, and fail ``gatesim``
+       on its synthesized netlist (at a core reset in traffic).
+     - Run 013: sign-off's ``gatesim`` from every start, ``make bench-starts``, and sign-off's ``faults``.

@@ -12,8 +12,13 @@ Clocks and resets
 * ``aclk`` must reach its pin within 20 ps of ``clk`` at its pin, early or late, at every corner. The macro's
   crossings were timed with that allowance and no more.
 * Both resets are synchronous to their own clock and may be applied alone. Apply ``rst_n`` for at least one
-  ``clk`` cycle and ``s_axi_aresetn`` for at least one ``aclk`` cycle. The outcome of each reset at the ports,
-  including a transfer on the edge where it is first sampled, is given in :doc:`interface`.
+  ``clk`` cycle and ``s_axi_aresetn`` for at least one ``aclk`` cycle, and ``rst_n`` for at least 8 ``clk``
+  cycles at power-up. The outcome of each reset at the ports, including a transfer on the edge where it is first
+  sampled, is given in :doc:`interface`.
+* At power-up, the scorer's outputs after the first ``clk`` edge that samples ``rst_n`` low follow its power-up
+  state, so ``score_valid`` can be 1 for that one cycle, with a score that no pixel gave. The defect merger must
+  ignore ``score_valid`` during that cycle of the scorer's power-up reset, or be held in reset with it through
+  that edge. From the next edge ``score_valid`` is 0 until the first pixel accepted after the reset is scored.
 
 Port budgets
 ------------

@@ -291,6 +291,20 @@ Each domain has its own reset, and either one may be applied alone.
 * The core stays out of reset, pixels in flight are scored, and the reference memory is kept, apart from a write
   dropped as above.
 
+**Power-up.** Every flop and the reference memory start in an unknown state, and ``rst_n`` must be held low for at
+least 8 cycles. The rules above hold from the first edge that samples each reset, with these outcomes:
+
+* At the first ``clk`` edge that samples ``rst_n`` low, edge l, the core's in-reset indicator is not yet set, so
+  the score outputs after edge l follow the power-up state: a score can be presented there (``score_valid`` 1,
+  with any ``score_dist``, ``score_flag`` and ``score_seg``), as a score in flight is delivered at edge l of a core
+  reset in traffic. No logic can tell a power-up from such a reset at that edge.
+* From edge l+1, ``score_valid`` is 0 until the first score of a pixel accepted after the reset (edge m+19 at the
+  earliest). ``score_dist``, ``score_flag`` and ``score_seg`` are zero from edge l+3.
+* ``pix_ready`` is low after edge l, since its register samples ``rst_n`` at its pin.
+* On the register port, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low after the first
+  ``aclk`` edge A that samples ``s_axi_aresetn`` low, and ``bresp``, ``rresp`` and ``s_axi_rdata`` follow the
+  power-up state until they become zero at edge A+4.
+
 Test
 ----
 

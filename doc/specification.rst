@@ -274,6 +274,17 @@ the fanout limit.
 Every clock-gated group with a reset value has its gate enabled by the reset as well as by its write enable, since
 a synchronous reset needs a clock edge. The outcome of every reset at the ports is given in :doc:`interface`.
 
+At power-up every flop holds an unknown value. At the first ``clk`` edge l that samples ``rst_n`` low the indicator
+``core_in_reset`` is not yet set, since it is a flop, so the score register takes whatever the power-up state holds
+in its last merge stage: a score can be presented after edge l, as a score in flight is at edge l of a core reset
+in traffic, and no logic can tell the two apart at that edge. From edge l+1 the indicator holds ``score_valid`` at 0
+until the first score of a pixel accepted after the reset, and the core's logic reset clears the score data at edge
+l+3. ``pix_ready``'s register reads ``rst_n`` at its pin and is low after edge l. The register port's ready and
+valid registers read ``s_axi_aresetn`` at its pin and are low after the first ``aclk`` edge A that samples it low;
+its response data are cleared at edge A+4. The testbench judges each output from that edge of its own domain's
+reset and exactly as before from then on, and ``make bench-starts`` runs it on the RTL from all ones and 64 random
+power-up states.
+
 Test and clock gating
 ---------------------
 
