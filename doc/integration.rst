@@ -196,9 +196,9 @@ layout of run 011 (release 1.2) the worst slacks were:
 Fast grade
 ----------
 
-Release 2.0 is a fast grade at 1.2 GHz: ``clk`` at 833 ps and ``aclk`` at 1,666 ps, with the same pins, outline,
-abstract and cycle behaviour as release 1.2, so a chip can take either grade into the same floorplan, merger delay
-and firmware. A scorer then takes a pixel every 8 cycles, 150 Mpixel/s, and sixteen take 2.4 Gpixel/s. The same die
+Release 2.0 is a fast grade at 1.2 GHz, and release 2.1 the same layout signed off: ``clk`` at 833 ps and ``aclk``
+at 1,666 ps, with the same pins, outline, abstract and cycle behaviour as release 1.2, so a chip can take either
+grade into the same floorplan, merger delay and firmware. A scorer then takes a pixel every 8 cycles, 150 Mpixel/s, and sixteen take 2.4 Gpixel/s. The same die
 was also signed off against the standard grade's limits and constraints at 941 ps. The port budgets keep their
 shares of the period:
 

@@ -489,4 +489,6 @@ adds ``STATUS.FLAGGED`` and the revision 0x03 as a patch of the frozen RTL (``ec
 metal on the release 1.1 base layers. Release 2.0 is a base-layer respin, so ``rtl/`` and ``tb/`` now hold release
 1.2's RTL and bench, with ``knn_flagged`` folded in. The release 1.1 sources, from which the base layers of release 1.2
 are still built, are recovered by taking the patches out in reverse, and checked against
-``eco/flagged/base_sources.sha256``. The fast grade changes no RTL.
+``eco/flagged/base_sources.sha256``. The fast grade changes no RTL. Release 2.1 changes the bench alone: it judges
+the score outputs from edge l+1 of the power-up reset (review row R20), and its correction,
+``eco/bench_power_up.patch``, is taken out first when release 1.1's sources are recovered.

@@ -114,6 +114,14 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,366 um2, 57.8%
+   * - `013-power-up-bench <013-power-up-bench.rst>`_
+     - GDS, sign-off of both grades and of release 1.2, own checks
+     - +25.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 3,366 um2, 57.8%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them. The
@@ -125,4 +133,5 @@ fix of ``STATUS.FLAGGED`` in metal and vias on run 010's base layers, which the 
 figures come from OpenROAD's extraction, which agrees with sign-off's to 0.1 ps on its worst paths, and the global
 route of the fix's touched nets ended with no overflow. Run 012 is release 2.0, the fast grade: release 1.2's RTL laid out at
 833 ps on release 1.2's outline and pins, with every routed stage on OpenROAD's extraction. Its WNS is at 833 ps;
-the same die reads +62.9 ps against the standard grade's 941 ps.
+the same die reads +62.9 ps against the standard grade's 941 ps. Run 013 is release 2.1: run 012's layout rebuilt from an
+empty build folder to the same final DEF, signed off with the bench corrected at the power-up reset.

@@ -3,8 +3,9 @@
 # kit's cell models for the cells that the RTL instantiates (or the sources given after TEST in place of the RTL).
 # Every run must print BENCH PASS and no error.
 #   scripts/bench_starts.sh WORK DESIGN_JSON STARTS TEST [SOURCES...]
-# The kit's models of the flops and the clock gate's latch race in Verilator, so a netlist is not run this way:
-# sign-off's gate-level simulation takes its models from Liberty.
+# A netlist is not run this way: with the kit's Verilog cell models, Verilator changed the register port's outputs
+# between aclk edges on the synthesized netlist (run 013). Sign-off's gate-level simulation takes its models from
+# Liberty.
 # A failed build, a run that times out or a run without BENCH PASS fails the check.
 set -uo pipefail
 

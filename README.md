@@ -7,77 +7,86 @@ smallest (k from 1 to 4 per segment) with a defect flag when it exceeds the segm
 hard macro (SS, 0.63 V, 100 C) with eight distance lanes, eight 256x64 SRAMs, a sorter, a running merge and an
 AXI4-Lite register port. A pixel is accepted every 8 cycles and scored exactly 15 cycles later. `STATUS.FLAGGED`
 tells firmware whether any pixel was flagged since its last read. The standard grade runs at 1.0625 GHz (941 ps,
-133 Mpixel/s) and the fast grade of release 2.0 at 1.2 GHz (833 ps, 150 Mpixel/s), with the same function, pins
-and outline.
+133 Mpixel/s) and the fast grade of releases 2.0 and 2.1 at 1.2 GHz (833 ps, 150 Mpixel/s), with the same function,
+pins and outline.
 
 ![Placed cells of the routed layout coloured by unit, SRAMs outlined, pins as ticks](doc/layout.png)
 
-The cells of the fast grade's routed layout (run 012) are coloured by unit, with the eight SRAMs outlined, the spare
-cells in magenta and every signal pin drawn as a tick. The pixel pins are on the west edge beside the input stage,
-and the SRAMs stand in two rows of four (0 to 3 in the south, 4 to 7 in the north), each lane in a column just west
-of its own SRAM. The east column holds the sorter in the south, the merge and threshold above it beside the score
-pins, and the register port in the north-east corner under the AXI4-Lite pins. Cells that belong to no unit by name
-(clock tree, repair and hold buffers, and the cells that synthesis left at the top level) take the colour of the
-unit whose registers their outputs reach, as `make stage-timing` assigns them. The 57 grey cells are the core
-reset's and those whose outputs reach only pins or spare cells.
+The cells of the fast grade's routed layout (run 012, rebuilt unchanged in run 013) are coloured by unit, with the
+eight SRAMs outlined, the spare cells in magenta and every signal pin drawn as a tick. The pixel pins are on the
+west edge beside the input stage, and the SRAMs stand in two rows of four (0 to 3 in the south, 4 to 7 in the
+north), each lane in a column just west of its own SRAM. The east column holds the sorter in the south, the merge
+and threshold above it beside the score pins, and the register port in the north-east corner under the AXI4-Lite
+pins. Cells that belong to no unit by name (clock tree, repair and hold buffers, and the cells that synthesis left
+at the top level) take the colour of the unit whose registers their outputs reach, as `make stage-timing` assigns
+them. The 57 grey cells are the core reset's and those whose outputs reach only pins or spare cells.
 The picture is made by `make doc/layout.png` from the routed layout.
 
 ## Status
 
-Release 2.0 is the fast grade, the layout of run 012, built from commit 382a7c0 by `make signoff` from an empty
-`build/`: the release 1.2 RTL, unchanged, synthesized and laid out at 833 ps on release 1.2's outline and pins. It
-is **not signed off**. In that run `signoff run signoff/knn_scorer_fast.toml` gave SIGNOFF OPEN (28 checks passed),
-and on the same layout `signoff run signoff/knn_scorer_fast_standard.toml`, the die against the standard grade's
-limits at 941 ps (`knn_scorer-fast`), gave SIGNOFF OPEN (28 passed). In both, the one check that did not pass is `gatesim`, which
-is listed in `signoff/pending`: the locked bench judges `score_valid` at the first edge of the power-up reset,
-before the reset has acted, and the final netlist fails there from one of its four starts (below). `signoff run
-signoff/knn_scorer_fast.toml --release` allows no open item, and gave SIGNOFF FAIL (28 passed, `gatesim` failed). The project's own checks
-passed 17 of 17. Run records are in [runs/](runs/runs.rst).
+Release 2.1 is the fast grade **signed off**: release 2.0's layout, unchanged, judged by the bench corrected at the
+power-up reset. Its layout is run 013, built from commit 23afcc6 by `make signoff` from an empty `build/`, with the
+final DEF `65baa910...`, the same as release 2.0's (run 012). That sign-off gave SIGNOFF PASS (30 passed). The
+commits after it add a directed bench, the mutant proofs' job and documents, and change no input of the layout. At
+commit 0c4a0a4, on the same layout:
 
-`LAYOUT` chooses what `make signoff` and the own checks judge: `fast` (the default) is release 2.0, `eco` is
-release 1.2 (run 011 at commit 5861a95, revision 0x03, signed off), `base` is release 1.1 (run 010 at commit
-1bd5678, revision 0x02), and `respin` lays out `rtl/` at 941 ps as a base-layer respin that is not a release.
-Release 1.0 is run 009 at commit 6ef9f56 (revision 0x01). `make signoff LAYOUT=eco` still rebuilds release 1.2
-from an empty `build/`, and checks both its base layers and its final DEF against the released digests.
+- `signoff run signoff/knn_scorer_fast.toml`: SIGNOFF PASS (29 passed, with `--record`)
+- `signoff run signoff/knn_scorer_fast.toml --release`: SIGNOFF PASS (30 passed)
+- `signoff run signoff/knn_scorer_fast_standard.toml`, the die against the standard grade's limits at 941 ps
+  (`knn_scorer-fast`): SIGNOFF PASS (28 passed, with `--record`)
+- `make signoff LAYOUT=eco`, release 1.2 rebuilt from an empty `build/` to both released digests, with
+  `signoff/knn_scorer_eco.toml` (`knn_scorer-eco`): SIGNOFF PASS (30 passed)
 
-Changed since release 1.2:
+The project's own checks passed 17 of 17 on the fast layout. The figures of both fast-die runs are recorded in
+`runs/signoff.csv`. Run records are in [runs/](runs/runs.rst).
 
-- `rtl/` and `tb/` hold release 1.2's RTL and bench, with `knn_flagged` folded in. Release 1.1's sources, on which
-  release 1.2's base layers stand, are recovered by taking the fix's patches out in reverse, and checked against
-  `eco/flagged/base_sources.sha256`.
-- The fast grade (`LAYOUT=fast`) synthesizes and lays out at 833 ps with `constraints/knn_scorer_fast_func.sdc`,
-  whose port budgets keep the standard grade's shares of the period, and keeps release 1.2's core and every pin's
-  place (`flow/pins_release_1_2.csv`, generated by `make pin-list`). No RTL changed: at 833 ps the release 1.2
-  layout missed by up to 73.7 ps, all in cell delay on regular-threshold cells, and synthesis at the new period
-  chose faster cells (the timing plan is in the specification's pipeline section and in run 012).
-- Every routed stage of the fast grade takes its parasitics from OpenROAD's extractor set up as sign-off's, which
-  agrees with sign-off to 0.1 ps on the worst ten endpoints (review row R17).
-- `make stage-timing` gives the worst path of every stage, the SRAM paths, crossings and pins, and each cell's unit.
-  `check-layout` adds the leakage by threshold flavour.
+`LAYOUT` chooses what `make signoff` and the own checks judge: `fast` (the default) is release 2.1 (the layout of
+release 2.0), `eco` is release 1.2 (run 011 at commit 5861a95, revision 0x03, signed off), `base` is release 1.1
+(run 010 at commit 1bd5678, revision 0x02), and `respin` lays out `rtl/` at 941 ps as a base-layer respin that is
+not a release. Release 1.0 is run 009 at commit 6ef9f56 (revision 0x01). `make signoff LAYOUT=eco` still rebuilds
+release 1.2 from an empty `build/`, and checks both its base layers and its final DEF against the released
+digests.
+
+Changed since release 2.0:
+
+- The bench judged `score_valid` and the score stream from the first `clk` edge of the power-up reset, edge l,
+  where the outputs still follow the power-up state: the core reset acts on them from edge l+1, because the
+  in-reset indicator is a flop. Sign-off's `gatesim` failed release 2.0's final netlist there from one of its
+  four power-up states. `tb/knn_scorer_tb.sv` now judges them from edge l+1 of the power-up reset (8 lines added),
+  and every other output and every reset in traffic as before (run 013 lists the changed lines and the reading of
+  the whole bench). The specification, [doc/interface.rst](doc/interface.rst) and the integration notes state
+  the power-up case: the defect merger must ignore `score_valid` in the cycle after the first edge of the
+  scorer's power-up reset, or be held in reset through that edge (review row R20).
+- `make bench-starts` (a step of `make ci`) runs the bench on the RTL from all ones and 64 random power-up states.
+  A planted fault, the score register without the in-reset indicator (`tests/faults/`), must fail it at edge l+1
+  and fail `gatesim` on its synthesized netlist; both are `[[fault]]` entries of the fast grade's sign-off.
+- `tests/knn_config_paths_tb.sv`, a directed bench beside the locked one: `SEGMENT` strobes and the edge at which
+  a `SEGMENT` write applies on every segment and byte lane, `STATUS.SCORES` through 8,192 scores, and the merge's
+  first group after a nearer pixel. It answers five survivors of the mutant draws with seeds 6 to 8.
+- `make eq-mutants` tries sequential equivalence proofs of the mutants listed in `tests/mutants/` against `rtl/`.
+- No RTL, constraint or layout input changed. Release 1.1's sources are still recovered to their digests, by
+  taking the bench's correction (`eco/bench_power_up.patch`) out first.
 
 Figures marked *estimate* rest on the SRAM's typical-only views: its timing view, derated by 10% at SS and FF,
 and its power, to which the specification's 3.4 mW per SRAM at 1.2 GHz is added.
 
 Open, or not measured:
 
-- Sign-off's `gatesim` fails the final netlist of the fast layout from its second random start, in each of the
-  12 bench runs and at one point: after the first `clk` edge of the power-up reset, `score_valid` is 1 where the
-  locked bench expects 0. The interface delivers a score that is in flight at that edge, the first edge where
-  `rst_n` is sampled low, because the core reset acts from the next one, and the random start holds such a score.
-  No design can tell a power-up from a core reset there, and the bench is locked, so the item is listed in
-  `signoff/pending` for both grades' runs. The synthesized netlist from all four starts, and the final netlist from
-  the other three, pass.
 - The equivalence checker gives no answer (exit 2) on release 1.2's edited netlist against the release 1.2 RTL
   (`eq-eco`, `LAYOUT=eco`). Sign-off's equivalence proves that netlist equal to the release 1.2 synthesis at every
   register, and the checker proves the synthesis equal to the RTL.
 - No draw of sign-off's mutants has yet put a `knn_flagged` mutant among the 20 control mutants, so the control
-  share is not shown to cover it. In the draws so far, with seeds 4 and 5 in run 012, those mutants fell among the
+  share is not shown to cover it. In the draws with seeds 4 to 8 (runs 012 and 013), those mutants fell among the
   30 over all modules.
-- The mutant draw with seed 5 (run 012) left two control mutants in `knn_input` alive, the core reset of
-  `stage_first` removed and `window_waiting` held while the window request is. Neither changes a pin in any case
-  that we could construct, and a bench may not look inside the design, so no test answers them. Neither was proved
-  equivalent. A third survivor of that draw, in `knn_flagged`, is caught by the directed bench
-  `tests/knn_flagged_reset_tb.sv`.
+- Three control mutants of `knn_input` survive the draws and are not proved equivalent (run 013):
+  `stage_first`'s core reset removed (seed 5; the equivalence checker gives no answer within an hour, from any
+  power-up state or after the reset); `window_waiting` held while the window request is (seed 5; not equal at the
+  SRAMs' pins, where it repeats the window's SRAM cycles; the block's ports alone were not compared, because the
+  checker refuses the SRAM model as logic); and `window_waiting` inverted in `window_waiting & issuing` (seed 6;
+  the window response comes up to one `aclk` cycle later, within the interface's bound, so no test can fail it
+  without judging a latency that the interface leaves free). No bench at the pins has failed any of them.
+- The planted power-up fault is caught at the power-up on the RTL, and in `gatesim` only at a core reset in
+  traffic: none of sign-off's four power-up states put a score at edge l+1 of its synthesized netlist.
 - Every path into or out of an SRAM is an estimate, and so are power and static IR drop. The drop is fed over the
   macro's M9 pins with ideal supplies; a bump map of the chip was not modelled.
 - The flat-timing script has nothing to judge, because the block is one level with no hardened partition.
@@ -85,12 +94,14 @@ Open, or not measured:
   so the tree was left as built.
 - The cell count is about 18,700 by the sign-off's count, against the plan's 50,000: the plan overestimated the
   lanes. Eight lanes is the largest legal count, so nothing was added.
-- The respin layout (`make finish LAYOUT=respin`) was built through GDS once in release 1.2 and not signed off.
+- The respin layout (`make finish LAYOUT=respin`) was built through GDS once in release 1.2 and not signed off;
+  `LAYOUT=base` was not signed off again.
 
 ## Targets
 
-Figures come from run 012 (release 2.0, layout from commit 382a7c0) and its sign-off, in the fast grade at 833 ps
-and, for the same die, in the standard grade at 941 ps, unless another source is named.
+Figures come from run 013 (release 2.1, layout from commit 23afcc6, the same final DEF as run 012's) and its
+sign-off at commit 0c4a0a4, in the fast grade at 833 ps and, for the same die, in the standard grade at 941 ps,
+unless another source is named.
 
 | Target | Limit (fast / standard) | Fast grade, 833 ps | Standard grade, 941 ps | Source |
 |---|---|---|---|---|
@@ -118,7 +129,9 @@ and, for the same die, in the standard grade at 941 ps, unless another source is
 | DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | the same | sign-off drc, lvs |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 85% of all, 70% in control | 100% and 100% | 100% and 100% | sign-off mutants |
-| Bench on netlists | passes from every start | synthesized: all; final: fails from the second random start | the same | sign-off gatesim, listed |
+| Bench on netlists | passes from every start | 24 of 24 items: both netlists, 12 runs, 4 starts | the same | sign-off gatesim |
+| Bench from power-up states | (own) | RTL, workload run: 65 of 65 starts | | `make bench-starts` |
+| Planted faults | each caught | 2 of 2: the power-up fault fails `make bench-starts` and `gatesim` | | sign-off faults |
 | Cells | at most 36,000 | 18,722 synthesized | the same | sign-off size |
 
 ## Own checks
@@ -127,7 +140,7 @@ and, for the same die, in the standard grade at 941 ps, unless another source is
 must fail it. With `LAYOUT=fast` they judge the fast grade's layout and add the stage timing and the comparison of
 its abstract with release 1.2's. With `LAYOUT=eco` they judge release 1.2 and add its three checks of the fix.
 
-| Check | What it holds | Result on run 012 |
+| Check | What it holds | Result on run 013 |
 |---|---|---|
 | `check-floorplan` | utilization, keep-outs, pin sides, SRAM orientation, scan chains, routing layers | pass, 63 items |
 | `check-layout` | data-flop fanout, SLVT share and its leakage, routed utilization | 22 loads, 6.9%, 57.8% |
@@ -148,7 +161,9 @@ Verilator and Python 3. The ASAP7 platform is read where it is installed (`$FLOW
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 8 minutes): model checks, the bench with coverage and mutants, the fast grade's flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the floorplan and spare cell checks |
+| `make ci` | The test command (about 8 minutes): model checks, the bench on the RTL from 65 power-up states, the bench with coverage and mutants, the fast grade's flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the floorplan and spare cell checks |
+| `make bench-starts` | The bench's workload run on the RTL from all ones and 64 random power-up states (`BENCH_STARTS=`) |
+| `make eq-mutants` | Sequential equivalence proofs of the mutants in `tests/mutants/` against `rtl/`, about an hour each |
 | `make finish` | Synthesis and the layout to GDS, each stage redone only when its inputs' content changed |
 | `make signoff` | The layout as far as needed, the whole sign-off, then the own checks; `LAYOUT=eco` signs off release 1.2 and `LAYOUT=base` release 1.1 |
 | `make views` | The hand-off views in `build/fast/views/` (`build/views/` for release 1.2): LEF, SS/TT/FF Liberty and SDC of each mode, netlist, SPEF, GDS, and the per-stage slack, flop fanout and margin reports |
