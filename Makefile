@@ -9,6 +9,7 @@ BUILD  := build
 #   fast    release 2.0, the fast grade: the RTL of rtl/ laid out for 833 ps on the outline and pins of release 1.2
 #   eco     release 1.2, the metal-only FLAGGED fix on the base layers of release 1.1 (build/eco)
 #   base    release 1.1, the base layers on which the fix is made (build/pnr)
+#   compact release 3.0, the standard grade's RTL of rtl/ at 941 ps on an outline 20% smaller than the fast grade's
 #   respin  a full layout of rtl/ at 941 ps (build/respin), a base-layer respin and not a release
 LAYOUT ?= fast
 
@@ -48,16 +49,27 @@ else ifeq ($(LAYOUT),base)
   SIGNOFF_CONFIG := signoff/knn_scorer.toml
   VIEWS_DIR      := build/views_base
   RTL_FILES       = $(BASE_RTL_FILES)
+else ifeq ($(LAYOUT),compact)
+  SYNTH_DIR      := build/compact/synth
+  PNR_DIR        := build/compact/pnr
+  FINAL_DIR      := build/compact/pnr
+  EQ_DIR         := build/compact/eq
+  SIM_DIR        := build/compact/sim
+  VIEWS_DIR      := build/compact/views
+  GRADE_SETTINGS := flow/settings_compact.tcl
+  GRADE_INPUTS   := $(GRADE_SETTINGS) flow/pins_release_1_2.csv
+  SIGNOFF_CONFIG := signoff/knn_scorer_compact.toml
+  LAYOUT_PICTURE := doc/layout_compact.png
 else ifeq ($(LAYOUT),respin)
   SYNTH_DIR      := build/respin/synth
   PNR_DIR        := build/respin/pnr
   FINAL_DIR      := build/respin/pnr
   EQ_DIR         := build/respin/eq
 else
-  $(error LAYOUT is fast, eco, base or respin, not $(LAYOUT))
+  $(error LAYOUT is fast, eco, base, compact or respin, not $(LAYOUT))
 endif
 export GRADE_SETTINGS
-EARLY_CONFIG := $(if $(filter fast,$(LAYOUT)),$(SIGNOFF_CONFIG),signoff/knn_scorer.toml)
+EARLY_CONFIG := $(if $(filter fast compact,$(LAYOUT)),$(SIGNOFF_CONFIG),signoff/knn_scorer.toml)
 
 .PHONY: all base-sources model cases bench bench-starts signoff own-checks signoff-function signoff-early ci clean
 all: synth
@@ -115,7 +127,7 @@ bench-starts:
 OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-reset-x check-spares views \
   check-floorplan-damaged check-place-damaged check-layout-damaged check-scan-damaged check-reset-x-damaged \
   check-spares-damaged check-views-damaged check-reports-damaged $(if $(filter eco,$(LAYOUT)),eq-eco eq-eco-synth check-eco-lef) \
-  $(if $(filter fast,$(LAYOUT)),stage-timing check-fast-lef)
+  $(if $(filter fast compact,$(LAYOUT)),stage-timing) $(if $(filter fast,$(LAYOUT)),check-fast-lef)
 
 signoff: $(SIGNOFF_INPUTS)
 	@test -n "$(SIGNOFF_CONFIG)" || { echo "the respin layout is not a release and has no sign-off"; exit 1; }
@@ -138,19 +150,23 @@ signoff-function: $(if $(filter base,$(LAYOUT)),$(BASE_SRC)/stamp)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
 signoff-early: $(PNR_DIR)/4_place.odb
-	signoff run $(EARLY_CONFIG) --early $(PNR_DIR)/4_place.def -j 8 --out $(BUILD)/signoff_early
+	signoff run $(EARLY_CONFIG) --early $(PNR_DIR)/4_place.def -j 8 --out $(BUILD)/signoff_early/$(LAYOUT)
 
 # CONTINUOUS INTEGRATION
 
-# Each step runs even when one before it failed, and the last line counts them.
+# Each step runs even when one before it failed, and the last line counts them. A step named target@layout makes the
+# target for that layout.
 CI_STEPS := model bench-starts signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
-  check-floorplan-damaged check-spares-placed
+  check-floorplan-damaged check-spares-placed place@compact signoff-early@compact check-floorplan@compact \
+  check-floorplan-damaged@compact check-spares-placed@compact
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  target=$${step%@*}; layout=$(LAYOUT); \
+	  case $$step in *@*) layout=$${step#*@};; esac; \
+	  if $(MAKE) --no-print-directory $$target LAYOUT=$$layout; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -24,8 +24,12 @@ foreach inst [$block getInsts] {
   set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_index]
   set net [odb::dbNet_create $block clknet_sram_$sram_index]
   $net setSigType CLOCK
-  $buffer setLocation [expr {[$pin_box xMin] - $halo - [$sram_buffer_master getWidth]}] \
-    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$inst getOrient] in {MY R180}} {
+    set buffer_x [expr {[$pin_box xMax] + $halo}]
+  } else {
+    set buffer_x [expr {[$pin_box xMin] - $halo - [$sram_buffer_master getWidth]}]
+  }
+  $buffer setLocation $buffer_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   $pin disconnect
   [$buffer findITerm A] connect $clock_net

@@ -151,18 +151,69 @@ set east_area [expr {$unit_area(east) + $unit_area(regport)}]
 set input_width [expr {max($strip_min_width, $unit_area(input) / $region_density / $core_height)}]
 set east_width [expr {max($strip_min_width, $east_area / $region_density / $core_height)}]
 set lane_width [expr {$lane_area / $region_density / $lane_height}]
-set column_width [expr {($core_width - $input_width - $east_width) / $columns}]
 set regport_height [expr {$core_height * $unit_area(regport) / $east_area}]
 set band_height [expr {$core_height - 2 * $macro_height}]
-puts [format "Floorplan: input strip %.2f um, %d columns of %.2f um with lanes %.2f um wide, east strip %.2f um" \
-  $input_width $columns $column_width $lane_width $east_width]
-puts [format "Floorplan: band between the SRAM rows %.2f um" $band_height]
 if {$band_height < 2 * $macro_halo} {
   error "the SRAM rows leave less than their halos between them"
 }
-if {$lane_width + $macro_width + 2 * $macro_halo > $column_width} {
-  error "a lane does not fit beside its SRAM"
+
+# Each column's SRAM x, whether its pins face east, and the strip of each lane beside those pins
+set column_grid 0.432               ;# common multiple of the site width and the M5 pitch
+set column_x {}
+set pins_east {}
+set lane_strips {}
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+
+if {[info exists sram_arrangement] && $sram_arrangement eq "pairs"} {
+  # Columns 0 and 1, and 2 and 3, stand back to back, so that the pin faces of 1 and 2 share one channel and no
+  # channel lies behind an SRAM. Each of the four lane strips of a row takes an equal share of what is left.
+  set lane_span [expr {($core_width - $input_width - $east_width - $columns * ($macro_width + $macro_halo)) / $columns}]
+  puts [format "Floorplan: input strip %.2f um, SRAM pairs with lane strips of %.2f um for lanes %.2f um wide, east strip %.2f um" \
+    $input_width $lane_span $lane_width $east_width]
+  set x [expr {$core_lx + $input_width + $lane_span + $macro_halo}]
+  for {set column 0} {$column < $columns} {incr column 2} {
+    set west_x [snap_down $x $column_grid]
+    set east_x [snap_up [expr {$west_x + $macro_width}] $column_grid]
+    dict set column_x $column $west_x
+    dict set pins_east $column 0
+    dict set column_x [expr {$column + 1}] $east_x
+    dict set pins_east [expr {$column + 1}] 1
+    set x [expr {$east_x + $macro_width + 2 * $macro_halo + 2 * $lane_span}]
+  }
+  set east_lx [expr {$core_ux - $east_width}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [dict get $column_x $column]
+    if {[dict get $pins_east $column]} {
+      set lx [expr {$x + $macro_width + $macro_halo}]
+      set ux [expr {$column == $columns - 1 ? $east_lx :
+        ($lx + [dict get $column_x [expr {$column + 1}]] - $macro_halo) / 2}]
+    } else {
+      set ux [expr {$x - $macro_halo}]
+      set lx [expr {$column == 0 ? $core_lx + $input_width :
+        ([dict get $column_x [expr {$column - 1}]] + $macro_width + $macro_halo + $ux) / 2}]
+    }
+    if {$ux - $lx < $lane_width} {
+      error [format "lane strip %d is %.2f um wide, its lanes need %.2f" $column [expr {$ux - $lx}] $lane_width]
+    }
+    dict set lane_strips $column [list $lx $ux]
+  }
+} else {
+  set column_width [expr {($core_width - $input_width - $east_width) / $columns}]
+  puts [format "Floorplan: input strip %.2f um, %d columns of %.2f um with lanes %.2f um wide, east strip %.2f um" \
+    $input_width $columns $column_width $lane_width $east_width]
+  if {$lane_width + $macro_width + 2 * $macro_halo > $column_width} {
+    error "a lane does not fit beside its SRAM"
+  }
+  for {set column 0} {$column < $columns} {incr column} {
+    set column_ux [expr {$core_lx + $input_width + ($column + 1) * $column_width}]
+    set x [snap_down [expr {$column_ux - $macro_width}] $column_grid]
+    dict set column_x $column $x
+    dict set pins_east $column 0
+    dict set lane_strips $column [list [expr {$x - $macro_halo - $lane_width}] [expr {$x - $macro_halo}]]
+  }
+  set east_lx [expr {max($core_ux - $east_width, [dict get $column_x [expr {$columns - 1}]] + $macro_width + $macro_halo)}]
 }
+puts [format "Floorplan: band between the SRAM rows %.2f um" $band_height]
 
 # Macro pins must meet the M4 tracks, so the north row is dropped by less than one track where the core top is off
 # the track grid.
@@ -180,32 +231,30 @@ foreach mterm [$macro_master getMTerms] {
   }
 }
 proc pin_track_error {origin_y orient} {
-  set pin_y [expr {$orient eq "MX" ? $origin_y + $::macro_height - $::first_pin_y : $origin_y + $::first_pin_y}]
+  set flipped [expr {$orient in {MX R180}}]
+  set pin_y [expr {$flipped ? $origin_y + $::macro_height - $::first_pin_y : $origin_y + $::first_pin_y}]
   set offset [expr {fmod($pin_y - $::m4_origin, $::m4_step)}]
   expr {$offset < 0 ? $offset + $::m4_step : $offset}
 }
 
-set column_grid 0.432               ;# common multiple of the site width and the M5 pitch
-set macro_rows {}
 foreach inst $macros {
   regexp {g_sram\\?\[(\d+)\\?\]} [$inst getName] -> index
   set column [expr {$index % $columns}]
-  set column_ux [expr {$core_lx + $input_width + ($column + 1) * $column_width}]
-  set x [snap_down [expr {$column_ux - $macro_width}] $column_grid]
+  set x [dict get $column_x $column]
+  set east [dict get $pins_east $column]
   if {$index < $columns} {
-    set orient R0
+    set orient [expr {$east ? "MY" : "R0"}]
     set y $core_ly
   } else {
-    set orient MX
+    set orient [expr {$east ? "R180" : "MX"}]
     set y [expr {$core_uy - $macro_height}]
-    set y [expr {$y - [pin_track_error $y MX]}]
+    set y [expr {$y - [pin_track_error $y $orient]}]
   }
   if {abs([pin_track_error $y $orient]) > 1e-6 && abs([pin_track_error $y $orient] - $m4_step) > 1e-6} {
     error "SRAM $index pins miss the M4 tracks at y $y"
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
-  dict set macro_rows $index [list $x $y $orient]
   puts [format "Floorplan: SRAM %d at (%.3f, %.3f) %s" $index $x $y $orient]
 }
 
@@ -224,15 +273,13 @@ foreach inst $macros {
 
 # PLACEMENT REGIONS
 
-set east_lx [expr {max($core_ux - $east_width, [lindex [dict get $macro_rows [expr {$columns - 1}]] 0] + $macro_width + $macro_halo)}]
 set regport_ly [expr {$core_uy - $regport_height}]
 set regions {}
 dict set regions input [list $core_lx $core_ly [expr {$core_lx + $input_width}] $core_uy]
 dict set regions east [list $east_lx $core_ly $core_ux $regport_ly]
 dict set regions regport [list $east_lx $regport_ly $core_ux $core_uy]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set lane_ux [expr {[lindex [dict get $macro_rows $lane] 0] - $macro_halo}]
-  set lane_lx [expr {$lane_ux - $lane_width}]
+  lassign [dict get $lane_strips [expr {$lane % $columns}]] lane_lx lane_ux
   if {$lane < $columns} {
     dict set regions lane$lane [list $lane_lx $core_ly $lane_ux [expr {$core_ly + $lane_height}]]
   } else {
@@ -272,6 +319,9 @@ if {[info exists pin_file]} {
   foreach line [split [read $list] "\n"] {
     if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} continue
     lassign [split $line ,] name layer x y width height
+    if {[info exists pin_reference_width] && $x > $pin_reference_width / 2} {
+      set x [format %.3f [expr {$x + $die_ux - $pin_reference_width}]]
+    }
     if {[get_ports -quiet $name] eq ""} {
       error "pin list: no port $name"
     }

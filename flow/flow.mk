@@ -112,11 +112,17 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
 
 # CHECKS AND PICTURE
 
+# The checks read the grade's settings over the common ones, and hold the compact outline to its own targets.
+CHECK_SETTINGS := --settings flow/settings.tcl $(if $(GRADE_SETTINGS),--settings $(GRADE_SETTINGS))
+CHECK_OUTLINE  := $(if $(filter compact,$(LAYOUT)),--outline compact --pin-list flow/pins_release_1_2.csv)
+
 check-floorplan: $(PNR_DIR)/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/4_place.def
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_SETTINGS) $(CHECK_OUTLINE) --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(PNR_DIR)/4_place.def
 
 check-floorplan-damaged: $(PNR_DIR)/4_place.odb
-	$(PYTHON) tests/check_floorplan_damaged.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/4_place.def
+	$(PYTHON) tests/check_floorplan_damaged.py $(CHECK_SETTINGS) $(CHECK_OUTLINE) --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(PNR_DIR)/4_place.def
 
 $(PNR_DIR)/layout.png: $(FINAL_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/final.def PICTURE_PNG=$@ openroad -exit -no_splash \
@@ -178,9 +184,11 @@ worst-paths: $(FINAL_DIR)/final.odb scripts/worst_paths.tcl
 	  || { grep -v "^Warning" $(LAYOUT_CHECKS)/worst_paths.log | tail -n 20; exit 1; }
 	@cat $(LAYOUT_CHECKS)/worst_paths.rpt
 
-# The README's picture: the routed layout's cells coloured by unit, the SRAMs and the pins, without wiring. Cells
-# without a unit by name take the unit that the stage timing gives them.
-doc/layout.png: $(FINAL_DIR)/final.odb flow/picture.py $(STAGE_UNITS)
+# The README's picture of a die: the routed layout's cells coloured by unit, the SRAMs and the pins, without wiring.
+# Cells without a unit by name take the unit that the stage timing gives them.
+LAYOUT_PICTURE ?= doc/layout.png
+
+$(LAYOUT_PICTURE): $(FINAL_DIR)/final.odb flow/picture.py $(STAGE_UNITS)
 	$(KLAYOUT) -zz -rd stream=$(FINAL_DIR)/final.stream -rd def_file=$(FINAL_DIR)/final.def -rd png=$@ -rd pixels=800 \
 	  $(if $(SPARE_CHANGES),-rd changes=$(lastword $(SPARE_CHANGES))) -rd units=$(STAGE_UNITS) \
 	  -r flow/picture.py > $(PNR_DIR)/picture_doc.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_doc.log; exit 1; }
@@ -197,7 +205,7 @@ LAYOUT_TIMING   = LAYOUT_NETLIST=$(FINAL_DIR)/final.v LAYOUT_SPEF=$(FINAL_DIR)/f
 
 check-layout: $(FINAL_DIR)/final.odb
 	@mkdir -p $(LAYOUT_CHECKS)
-	$(PYTHON) scripts/check_layout.py --routed $(FINAL_DIR)/final.def --fanout-report $(LAYOUT_CHECKS)/fanout.rpt
+	$(PYTHON) scripts/check_layout.py $(CHECK_SETTINGS) --routed $(FINAL_DIR)/final.def --fanout-report $(LAYOUT_CHECKS)/fanout.rpt
 	$(PYTHON) scripts/vt_leakage.py --routed $(FINAL_DIR)/final.def \
 	  --liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*"
 
@@ -212,7 +220,7 @@ check-layout-timing: $(FINAL_DIR)/final.odb
 	exit $$failed
 
 check-layout-damaged: $(FINAL_DIR)/final.odb
-	$(PYTHON) tests/check_layout_damaged.py --routed $(FINAL_DIR)/final.def --netlist $(FINAL_DIR)/final.v \
+	$(PYTHON) tests/check_layout_damaged.py $(CHECK_SETTINGS) --routed $(FINAL_DIR)/final.def --netlist $(FINAL_DIR)/final.v \
 	  --spef $(FINAL_DIR)/final.spef --sdc $(FUNC_SDC)
 
 # Spare cells against their list and the settings, and the revision tie pairs beside their read data registers

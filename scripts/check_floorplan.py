@@ -7,8 +7,14 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = (0.51, 0.55)
-ASPECT = (1.8, 2.2)
+# The standard outline is about 2:1 at 53% starting utilization. The compact one keeps the standard die's height,
+# starts at about 67%, and stands its SRAMs back to back in pairs, so that columns 1 and 3 face east.
+OUTLINES = {
+    "standard": {"utilization": (0.51, 0.55), "aspect": (1.8, 2.2), "die_height": None,
+                 "pins_east": (False, False, False, False)},
+    "compact": {"utilization": (0.64, 0.70), "aspect": None, "die_height": 92.88,
+                "pins_east": (False, True, False, True)},
+}
 MIN_HALO_UM = 2.0
 TOP_SIGNAL_LAYER = 7
 CORE_CHAINS = 7
@@ -27,16 +33,18 @@ class CheckError(Exception):
 
 # SETTINGS
 
-def read_settings(path):
+def read_settings(paths):
+    paths = [paths] if isinstance(paths, str) else paths
     settings = {}
-    with open(path) as handle:
-        text = handle.read()
-    for match in re.finditer(r"^set (\w+) (\{[^{}]*\}|\S+)", text, re.M):
-        settings[match.group(1)] = match.group(2).strip("{}").strip()
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^set (\w+) (\{[^{}]*\}|\S+)", text, re.M):
+            settings[match.group(1)] = match.group(2).strip("{}").strip()
     for key in ("platform_dir", "core_utilization", "core_aspect", "macro_halo", "signal_layers", "clock_layers",
                 "scan_chains_core"):
         if key not in settings:
-            raise CheckError(f"{path}: no setting {key}")
+            raise CheckError(f"{', '.join(paths)}: no setting {key}")
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise CheckError("FLOW_HOME is not set, so the platform's LEF files cannot be found")
@@ -217,11 +225,16 @@ def box_of(component, macros):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def check_settings(report, settings):
-    report.check("settings.utilization", abs(float(settings["core_utilization"]) - 0.53) < 1e-9,
-                 f"core_utilization {settings['core_utilization']}")
-    aspect = float(settings["core_aspect"])
-    report.check("settings.aspect", ASPECT[0] <= aspect <= ASPECT[1], f"core_aspect {aspect}")
+def check_settings(report, settings, outline):
+    if OUTLINES[outline]["aspect"]:
+        report.check("settings.utilization", abs(float(settings["core_utilization"]) - 0.53) < 1e-9,
+                     f"core_utilization {settings['core_utilization']}")
+        aspect = float(settings["core_aspect"])
+        low, high = OUTLINES[outline]["aspect"]
+        report.check("settings.aspect", low <= aspect <= high, f"core_aspect {aspect}")
+    else:
+        report.check("settings.outline", settings.get("sram_arrangement") == "pairs" and settings.get("core_rows") == "328",
+                     f"SRAMs in {settings.get('sram_arrangement', 'columns')}, {settings.get('core_rows', 'no')} rows")
     report.check("settings.halo", float(settings["macro_halo"]) >= MIN_HALO_UM, f"macro_halo {settings['macro_halo']} um")
     for key in ("signal_layers", "clock_layers"):
         top = layer_number(settings[key].split("-")[-1])
@@ -230,7 +243,7 @@ def check_settings(report, settings):
                  f"{settings['scan_chains_core']} chains on clk and one on aclk")
 
 
-def check_floorplan_def(report, design, macros):
+def check_floorplan_def(report, design, macros, outline):
     lx, ly, ux, uy = core_box(design)
     core_area = (ux - lx) * (uy - ly)
     cells = macro_area = 0.0
@@ -244,14 +257,21 @@ def check_floorplan_def(report, design, macros):
         elif master["class"] == "CORE":
             cells += area
     utilization = (cells + macro_area) / core_area
-    report.check("floorplan.utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+    low, high = OUTLINES[outline]["utilization"]
+    report.check("floorplan.utilization", low <= utilization <= high,
                  f"{100 * utilization:.1f}% of a {ux - lx:.2f} x {uy - ly:.2f} um core "
                  f"(cells {cells:.1f} um2, macros {macro_area:.1f} um2)")
     aspect = (ux - lx) / (uy - ly)
-    report.check("floorplan.aspect", ASPECT[0] <= aspect <= ASPECT[1], f"core width over height {aspect:.2f}")
+    if OUTLINES[outline]["aspect"]:
+        low, high = OUTLINES[outline]["aspect"]
+        report.check("floorplan.aspect", low <= aspect <= high, f"core width over height {aspect:.2f}")
+    else:
+        height = design["die"][3] - design["die"][1]
+        report.check("floorplan.height", abs(height - OUTLINES[outline]["die_height"]) < 1e-3,
+                     f"die height {height:.3f} um, core width over height {aspect:.2f}")
 
 
-def check_macros(report, design, macros, halo):
+def check_macros(report, design, macros, halo, outline):
     lx, ly, ux, uy = core_box(design)
     srams = {}
     for name, component in design["components"].items():
@@ -267,11 +287,12 @@ def check_macros(report, design, macros, halo):
     for index, component in sorted(srams.items()):
         box = box_of(component, macros)
         fixed = component["status"] in ("FIXED", "FIRM")
+        east = OUTLINES[outline]["pins_east"][index % half]
         if index < half:
-            ok = component["orient"] == "N" and abs(box[1] - ly) <= FLUSH_TOLERANCE_UM
+            ok = component["orient"] == ("FN" if east else "N") and abs(box[1] - ly) <= FLUSH_TOLERANCE_UM
             where = f"orient {component['orient']}, bottom {box[1]:.3f} against core bottom {ly:.3f}"
         else:
-            ok = component["orient"] == "FS" and abs(box[3] - uy) <= FLUSH_TOLERANCE_UM
+            ok = component["orient"] == ("S" if east else "FS") and abs(box[3] - uy) <= FLUSH_TOLERANCE_UM
             where = f"orient {component['orient']}, top {box[3]:.3f} against core top {uy:.3f}"
         report.check(f"macros.sram{index}.row", ok and fixed, f"{where}, {component['status']}")
 
@@ -291,7 +312,7 @@ def check_macros(report, design, macros, halo):
     return srams
 
 
-def check_pins(report, design):
+def check_pins(report, design, pin_list):
     die_lx, die_ly, die_ux, die_uy = design["die"]
     sides = {
         "west": (lambda pin: abs(pin["x"] - die_lx) <= EDGE_TOLERANCE_UM, re.compile(r"^pix_")),
@@ -318,13 +339,24 @@ def check_pins(report, design):
     report.check("pins.north_east", north and min(north) >= (die_lx + die_ux) / 2,
                  f"register port pins from x {min(north) if north else 0:.2f} um, east half from {(die_lx + die_ux) / 2:.2f}")
 
+    # The pixel and score pins keep the heights of a released die.
+    if pin_list:
+        with open(pin_list) as handle:
+            heights = {row[0]: float(row[3]) for row in (line.strip().split(",") for line in handle)
+                       if len(row) == 6 and re.match(r"^(pix_|score_)", row[0])}
+        moved = [name for name in heights if design["pins"].get(name, {}).get("y") is None
+                 or abs(design["pins"][name]["y"] - heights[name]) > 1e-3]
+        ports = [name for name in design["pins"] if re.match(r"^(pix_|score_)", name)]
+        report.check("pins.heights", sorted(heights) == sorted(ports) and not moved,
+                     f"{len(heights)} pixel and score pins of {pin_list}, {len(moved)} at another height: {moved[:4]}")
+
     layers = sorted({pin["layer"] for pin in design["pins"].values() if pin["layer"]})
     report.check("layers.pins", all(layer_number(layer) <= TOP_SIGNAL_LAYER for layer in layers), f"signal pins on {layers}")
     above = sorted(layer for layer in design["net_layers"] if layer == "Pad" or layer_number(layer) > TOP_SIGNAL_LAYER)
     report.check("layers.nets", not above, f"signal wiring on {sorted(design['net_layers']) or 'no layer yet'}")
 
 
-def check_units(report, design, srams, macros):
+def check_units(report, design, srams, macros, outline):
     if len(srams) != SRAM_COUNT:
         report.check("units.lanes", False, "SRAMs missing")
         return
@@ -343,8 +375,12 @@ def check_units(report, design, srams, macros):
     for lane in range(SRAM_COUNT):
         x, y = centroid(f"g_lane[{lane}].u_lane.")
         column = lane % half
-        west = boxes[column - 1][2] if column else lx
-        east = boxes[lane][0]
+        if OUTLINES[outline]["pins_east"][column]:
+            west = boxes[lane][2]
+            east = boxes[lane + 1][0] if column < half - 1 else ux
+        else:
+            west = boxes[lane - 1][2] if column else lx
+            east = boxes[lane][0]
         in_row = y < middle if lane < half else y >= middle
         report.check(f"units.lane{lane}", west <= x <= east and in_row,
                      f"registers centred at ({x:.1f}, {y:.1f}), between x {west:.1f} and {east:.1f}, "
@@ -447,14 +483,16 @@ def check_scan(report, design, macros):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings files, each over the one before")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="standard")
+    parser.add_argument("--pin-list", help="released pin list whose pixel and score pin heights the layout keeps")
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings or ["flow/settings.tcl"])
         platform = settings["platform_dir"]
         lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
         lefs.append(f"{platform}/lef/{MACRO}.lef")
@@ -465,11 +503,11 @@ def main():
         floorplan["row_height"] = placed["row_height"] = height
         halo = float(settings["macro_halo"])
 
-        check_settings(report, settings)
-        check_floorplan_def(report, floorplan, macros)
-        srams = check_macros(report, placed, macros, halo)
-        check_pins(report, placed)
-        check_units(report, placed, srams, macros)
+        check_settings(report, settings, args.outline)
+        check_floorplan_def(report, floorplan, macros, args.outline)
+        srams = check_macros(report, placed, macros, halo, args.outline)
+        check_pins(report, placed, args.pin_list)
+        check_units(report, placed, srams, macros, args.outline)
         check_scan(report, placed, macros)
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"FAIL check_floorplan: {error}")

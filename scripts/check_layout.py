@@ -102,17 +102,17 @@ def cell_figures(design, macros):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings files, each over the one before")
     parser.add_argument("--routed", required=True, help="DEF of the routed and filled layout")
     parser.add_argument("--fanout-report", help="file for the load count of every flop, most loads first")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings or ["flow/settings.tcl"])
         ceiling = float(settings.get("routed_utilization_max", "nan"))
         if ceiling != ceiling:
-            raise CheckError(f"{args.settings}: no setting routed_utilization_max")
+            raise CheckError("the settings have no routed_utilization_max")
         macros = read_lef_macros([os.path.join(settings["platform_dir"], path) for path in LEF_FILES])
         design = read_def(args.routed)
         design["row_height"] = min(macro["height"] for macro in macros.values() if macro["class"] == "CORE")

@@ -58,25 +58,41 @@ def overfill_core(placed, floorplan):
     return placed, head + components + tail
 
 
+def raise_pixel_pin(placed, floorplan):
+    pattern = r"(- pix_data\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)"
+    return re.sub(pattern, lambda match: f"{match.group(1)}{int(match.group(2)) + 270}", placed, count=1, flags=re.S), \
+        floorplan
+
+
+def turn_east_sram(placed, floorplan):
+    return re.sub(r"(g_sram\\\[1\\\]\.u_sram\.u_macro fakeram_256x64 .*?\) )FN", r"\1N", placed, count=1), floorplan
+
+
 DAMAGES = [flip_north_sram, pixel_pin_east, drop_halo_blockages, break_chain, mix_clocks, signal_on_m8, overfill_core]
+COMPACT_DAMAGES = [raise_pixel_pin, turn_east_sram]
 
 
-def run(floorplan, placed, settings):
-    result = subprocess.run([sys.executable, str(CHECK), "--settings", settings, "--floorplan", floorplan,
-                             "--placed", placed], capture_output=True, text=True)
+def run(floorplan, placed, options):
+    result = subprocess.run([sys.executable, str(CHECK), *options, "--floorplan", floorplan, "--placed", placed],
+                            capture_output=True, text=True)
     failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
     return result.returncode, failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings files, each over the one before")
+    parser.add_argument("--outline", default="standard")
+    parser.add_argument("--pin-list")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     args = parser.parse_args()
 
+    options = [option for path in args.settings or ["flow/settings.tcl"] for option in ("--settings", path)]
+    options += ["--outline", args.outline] + (["--pin-list", args.pin_list] if args.pin_list else [])
+    damages = DAMAGES + (COMPACT_DAMAGES if args.outline == "compact" else [])
     passed = failed = 0
-    code, failures = run(args.floorplan, args.placed, args.settings)
+    code, failures = run(args.floorplan, args.placed, options)
     if code == 0:
         print("PASS intact layout passes")
         passed += 1
@@ -87,7 +103,7 @@ def main():
     placed_text = Path(args.placed).read_text()
     floorplan_text = Path(args.floorplan).read_text()
     with tempfile.TemporaryDirectory() as folder:
-        for damage in DAMAGES:
+        for damage in damages:
             placed, floorplan = damage(placed_text, floorplan_text)
             if placed == placed_text and floorplan == floorplan_text:
                 print(f"FAIL {damage.__name__}: the damage found nothing to change")
@@ -97,7 +113,7 @@ def main():
             floorplan_path = Path(folder) / "floorplan.def"
             placed_path.write_text(placed)
             floorplan_path.write_text(floorplan)
-            code, failures = run(str(floorplan_path), str(placed_path), args.settings)
+            code, failures = run(str(floorplan_path), str(placed_path), options)
             if code != 0 and failures:
                 print(f"PASS {damage.__name__} is caught: {failures[0]}")
                 passed += 1

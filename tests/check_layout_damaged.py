@@ -125,7 +125,8 @@ def results(output):
 
 
 def run_layout(settings, routed):
-    result = subprocess.run([sys.executable, str(CHECK_LAYOUT), "--settings", settings, "--routed", routed],
+    options = [option for path in settings for option in ("--settings", path)]
+    result = subprocess.run([sys.executable, str(CHECK_LAYOUT), *options, "--routed", routed],
                             capture_output=True, text=True)
     return result.returncode, results(result.stdout)
 
@@ -140,13 +141,14 @@ def run_timing(netlist, spef, sdc, scratch):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings files, each over the one before")
     parser.add_argument("--routed", required=True, help="DEF of the routed layout")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", required=True)
     args = parser.parse_args()
 
+    args.settings = args.settings or ["flow/settings.tcl"]
     passed = failed = 0
 
     def expect(name, ok, detail):
