@@ -127,7 +127,8 @@ bench-starts:
 OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-reset-x check-spares views \
   check-floorplan-damaged check-place-damaged check-layout-damaged check-scan-damaged check-reset-x-damaged \
   check-spares-damaged check-views-damaged check-reports-damaged $(if $(filter eco,$(LAYOUT)),eq-eco eq-eco-synth check-eco-lef) \
-  $(if $(filter fast compact,$(LAYOUT)),stage-timing) $(if $(filter fast,$(LAYOUT)),check-fast-lef)
+  $(if $(filter fast compact,$(LAYOUT)),stage-timing) $(if $(filter fast,$(LAYOUT)),check-fast-lef) \
+  $(if $(filter compact,$(LAYOUT)),check-compact-lef)
 
 signoff: $(SIGNOFF_INPUTS)
 	@test -n "$(SIGNOFF_CONFIG)" || { echo "the respin layout is not a release and has no sign-off"; exit 1; }

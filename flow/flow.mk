@@ -152,6 +152,19 @@ endif
 check-fast-lef: $(VIEWS_DIR)/knn_scorer.lef build/views_eco/knn_scorer.lef scripts/compare_lef.py
 	$(call compare_abstract,$(VIEWS_DIR)/knn_scorer.lef,build/views_eco/knn_scorer.lef,$(FINAL_DIR)/damaged.lef)
 
+# The compact die keeps release 1.2's pins, those of the east half moved with the east edge.
+.PHONY: check-compact-lef
+check-compact-lef: $(VIEWS_DIR)/knn_scorer.lef scripts/check_compact_pins.py
+	$(PYTHON) scripts/check_compact_pins.py --lef $< --pins flow/pins_release_1_2.csv --reference-width 181.602 \
+	  --height 92.88
+	@$(PYTHON) -c "import re; text = open('$<').read(); \
+	  open('$(FINAL_DIR)/damaged.lef', 'w').write(re.sub(r'(RECT\s+)(\d+\.\d+)', \
+	  lambda match: match.group(1) + '%.3f' % (float(match.group(2)) + 0.054), text, count=1))"
+	@if $(PYTHON) scripts/check_compact_pins.py --lef $(FINAL_DIR)/damaged.lef --pins flow/pins_release_1_2.csv \
+	  --reference-width 181.602 --height 92.88 > /dev/null; then \
+	  echo "FAIL the pin check passes a copy with one pin shape moved by a site"; exit 1; \
+	else echo "PASS the pin check fails a copy with one pin shape moved by a site"; fi
+
 # STAGE TIMING
 
 # The worst setup path of every pipeline stage, the SRAM paths, the crossings and the ports at SS, on the final

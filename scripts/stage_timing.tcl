@@ -163,6 +163,13 @@ proc sram_pins {direction} {
   }
   return $pins
 }
+proc register_cells {pattern} {
+  set cells {}
+  foreach cell [all_registers -cells] {
+    if {[regexp $pattern [string map {\\ {}} [get_full_name $cell]]]} { lappend cells $cell }
+  }
+  return $cells
+}
 set sram_inputs [sram_pins input]
 set sram_outputs [sram_pins output]
 set aclk_registers [all_registers -clock aclk -data_pins]
@@ -171,6 +178,7 @@ set aclk_registers [all_registers -clock aclk -data_pins]
 set rows {
   {"SRAM address"     -to {set sram_inputs}}
   {"SRAM read"        -from {set sram_outputs}}
+  {"pixel broadcast"  -from {register_cells {^u_input\.}} -to {register_pins {^g_lane}}}
   {L1                 -to {register_pins {u_lane\.magnitude}}}
   {L2                 -to {register_pins {u_lane\.square}}}
   {L3                 -to {register_pins {u_lane\.distance}}}
