@@ -59,6 +59,26 @@ knn_scorer-fast,setup_slack_ns,0.062858
 knn_scorer-fast,synth_cells,18722
 knn_scorer-fast,timed_endpoints,21676
 knn_scorer-fast,wire_length_um,241708
+knn_scorer_compact,bench_cycles_per_pixel,8
+knn_scorer_compact,bench_lanes,8
+knn_scorer_compact,bench_latency_cycles,15
+knn_scorer_compact,bench_workload_end_ns,10746.7
+knn_scorer_compact,bench_workload_start_ns,2925.1
+knn_scorer_compact,cell_area_um2,3301.71
+knn_scorer_compact,core_area_um2,12448.2
+knn_scorer_compact,die_area_um2,13456.6
+knn_scorer_compact,excepted_endpoints,0
+knn_scorer_compact,exceptions,2
+knn_scorer_compact,hold_slack_ns,0.012666
+knn_scorer_compact,latency_excess_cycles,-7
+knn_scorer_compact,latency_spread_cycles,0
+knn_scorer_compact,period_ns,0.941
+knn_scorer_compact,pixel_period_excess_cycles,0
+knn_scorer_compact,power_mw,61.8764
+knn_scorer_compact,setup_slack_ns,0.026035
+knn_scorer_compact,synth_cells,18097
+knn_scorer_compact,timed_endpoints,21676
+knn_scorer_compact,wire_length_um,213644
 knn_scorer_fast,bench_cycles_per_pixel,8
 knn_scorer_fast,bench_lanes,8
 knn_scorer_fast,bench_latency_cycles,15
