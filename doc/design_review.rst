@@ -197,3 +197,45 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
        fault (the score register without the in-reset indicator) must fail it at edge l+1, and fail ``gatesim``
        on its synthesized netlist (at a core reset in traffic).
      - Run 013: sign-off's ``gatesim`` from every start, ``make bench-starts``, and sign-off's ``faults``.
+   * - R21
+     - Compact outline: with lanes closed up to their SRAMs, each SRAM's west-edge pins (75 inputs with the clock, and
+       64 outputs) share a lane strip of about 10 um with the lane's logic and the hold buffers that every SRAM input
+       needs, and the pins of two facing SRAMs crowd one channel.
+     - high
+     - SRAMs back to back in pairs, columns 1 and 3 mirrored, so that every pin face meets its own 10 um lane strip
+       and no channel lies behind an SRAM. Halos of 2 um stay on all sides, and each SRAM clock buffer stands on
+       the side of its pins.
+     - Run 014: no global-route overflow, no router violation, hold met at every corner (+12.7 ps at FF), the SRAM
+       read stage +44.7 ps at SS.
+   * - R22
+     - Compact outline: the register port's write data and address reach all eight SRAMs through the input stage,
+       now from the north-east corner to pin faces as far west as column 0.
+     - medium
+     - No design change. The bus crosses the SRAMs on M5 to M7, as on the standard outline.
+     - Run 014: the SRAM address and write data stage +333.9 ps at SS, 15.1 ps of it wire.
+   * - R23
+     - Compact outline: the pixel broadcast from the input strip to lanes 1 and 2 in the middle channel crosses the
+       first SRAM pair.
+     - medium
+     - No design change. The broadcast crosses over the SRAMs on M5 to M7.
+     - Run 014: the pixel broadcast stage +243.1 ps at SS (25.5 ps of wire), the pixel pins +25.4 ps.
+   * - R24
+     - Compact outline: 66.9% at the floorplan against 53%, so the routed layout may not route clean.
+     - high
+     - The same region density (0.55) and placement density as the standard outline, and a routed ceiling of
+       76%, nine points over the floorplan as on the standard outline.
+     - Run 014: global route with no overflow after repair, the tightest area at 100% of what detailed routing
+       can fill, no router violation; 72.2% final.
+   * - R25
+     - Compact outline: the same power on 20% less area and fewer M9 straps raises the static IR drop.
+     - low
+     - No change to the power grid's pitches.
+     - Run 014: sign-off's static drop 0.76% on VDD and 0.57% on VSS (*estimate*), against 2.5%.
+   * - R26
+     - Compact outline: shorter clock paths and nets leave less delay on short data paths, so hold may fail at
+       FF, above all into the SRAMs, which need about 50 ps of hold.
+     - medium
+     - Hold is repaired at SS and FF in both modes with a 10 ps margin after the tree and on global routes, and
+       with 5 ps on extracted wires, as on the standard outline.
+     - Run 014: hold +12.7 ps at FF and +35.7 ps at SS in both modes, ``clk`` insertion 205 to 214 ps at SS and
+       a skew of 8.8 ps.

@@ -319,6 +319,69 @@ The fast grade keeps this core, 3,283 sites by 328 rows, rather than sizing it f
 pin where release 1.2 has it. Its regions are sized from its own units' areas, so the east strip is slightly wider
 and the SRAMs of columns 2 and 3 stand 0.43 um further west than in release 1.2.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact derivative (release 3.0, ``LAYOUT=compact``) lays out the same RTL at 941 ps on a die 20% smaller,
+for the image processor's sixteen scorers. It keeps the standard die's height of 92.880 um, because the two SRAM
+rows of 42 um set it, and gives up the 2:1 ratio for width. The die area may be at most 13,490 um\ :sup:`2`,
+which at that height is 145.2 um. We take a core of 2,603 sites by 328 rows, 140.562 x 88.560 um inside a die of
+144.882 x 92.880 um (13,457 um\ :sup:`2`). Its width is 680 sites less than the standard core's, a multiple of
+the 0.432 um column grid, so the pins that move with the east edge stay on their tracks. With about 2,713
+um\ :sup:`2` of cells and 5,618 um\ :sup:`2` of SRAM, the starting utilization is 66.9%, against 53% on the
+standard outline. We allow the same nine points of growth to the routed layout, so its ceiling is 76%.
+
+The standard floorplan leaves a channel of about 8 um behind each SRAM's east face, which carries no pins, and a
+2 um halo on both sides of every SRAM. In the compact floorplan the SRAMs of columns 0 and 1, and of columns 2
+and 3, stand back to back, 0.128 um apart, so that no channel lies behind an SRAM. Columns 1 and 3 are mirrored
+about y (``MY`` in the south row, ``R180`` in the north row), and their pins face east. Columns 0 and 2 keep
+``R0`` and ``MX`` with their pins facing west. Every SRAM keeps its 2 um halo on all sides, as a hard placement
+blockage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - SRAMs
+     - x (um)
+     - Orientation, south / north
+     - Pins face
+   * - 0
+     - 0, 4
+     - 18.144
+     - R0 / MX
+     - west, lanes 0 and 4
+   * - 1
+     - 1, 5
+     - 34.992
+     - MY / R180
+     - east, lanes 1 and 5
+   * - 2
+     - 2, 6
+     - 76.032
+     - R0 / MX
+     - west, lanes 2 and 6
+   * - 3
+     - 3, 7
+     - 92.880
+     - MY / R180
+     - east, lanes 3 and 7
+
+This leaves three lane channels across the die, each between two SRAM pin faces or between a pin face and a unit
+strip. The west one holds lanes 0 and 4 beside the 4 um input strip, the middle one (20.3 um) holds lanes 1 and 2
+in the south row and 5 and 6 in the north row, and the east one holds lanes 3 and 7 beside the 21 um east strip.
+Each lane's region is 10.0 to 10.2 um wide and 51 to 52% full, at the region density of 0.55 that the standard
+floorplan uses. The east strip and the register port keep the standard regions' shape and fill. The SRAMs' clock
+buffers stand on the side of their pins.
+
+The pixel pins keep the heights of release 1.2's pin list and the score pins keep them on the new east edge, so
+the chip's pixel and score wiring is unchanged. Every pin in the east half of the standard die moves 36.720 um
+west with the east edge: the score pins, the AXI4-Lite pins and ``aclk`` on the north edge (now from x 122.65 to
+135.13 um), and ``scan_en``, ``scan_in[6]`` and ``scan_in[7]`` on the south edge. The pins of the west half keep
+their places. The power grid, the spare cells and their spread over the unit regions, and the revision tie pairs
+are as on the standard outline. The SRAMs' M4 supply stripes run the whole width of the macro, so the mirrored
+ones meet the M5 straps of the SRAM grid as before.
+
 Spare cells
 ~~~~~~~~~~~
 
