@@ -34,6 +34,12 @@ top = "knn_config_paths_tb"
 files = ["tests/knn_config_paths_tb.sv"]
 plusargs = ["+test=config_paths"]
 
+# The sorter's ranks: pixels that put the eight lanes of a group in random orders, for every k.
+[[extra_bench]]
+top = "knn_sorter_ranks_tb"
+files = ["tests/knn_sorter_ranks_tb.sv"]
+plusargs = ["+test=sorter_ranks"]
+
 # MACROS
 
 [[macro]]
