@@ -239,3 +239,14 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
        with 5 ps on extracted wires, as on the standard outline.
      - Run 014: hold +12.7 ps at FF and +35.7 ps at SS in both modes, ``clk`` insertion 205 to 214 ps at SS and
        a skew of 8.8 ps.
+   * - R27
+     - Sign-off's mutant draw with seed 9 left a sorter mutant alive: ``precedes[7][2]`` stuck at 1 in lane 2's
+       count of the lanes ahead of it in pair 3, which gives lane 2 a second rank, and puts its distance into the
+       next slot too, when lane 6 is ahead of it and lane 7 behind. No bench put those lanes in that order with
+       lane 2 near enough the front.
+     - medium
+     - No design change. A directed bench beside the locked one, ``tests/knn_sorter_ranks_tb.sv``, writes
+       references whose distances to a pixel grow with one channel each, so that random pixels put the eight lanes
+       of group 0 in every order, and checks the k-th smallest of 2,000 pixels for each k against all 64 distances.
+     - The draw with seed 9 catches the mutant with it (run 014); the mutation made by hand in a copy of ``rtl/``
+       fails it with 34 errors.

@@ -259,6 +259,49 @@ Power and ground are pins on M8 and M9, the macro's top mesh. On M9 the straps r
 VDD and VSS each every 10.8 um (16 VDD and 17 VSS shapes). On M8 they run east-west at the same width and pitch.
 The chip's M9 straps must continue the macro's on that pitch, since no layer lies above M9 to join them from.
 
+Compact derivative
+------------------
+
+Release 3.0 is a compact derivative of the standard grade, for chips that place many scorers. It has the same RTL
+(revision 0x03), ports, cycle behaviour, latency, port budgets and constraints as the standard grade at 941 ps, on
+a die of 144.882 x 92.880 um (13,457 um\ :sup:`2`, 20.2% less than the standard die's 16,867 um\ :sup:`2`).
+Sixteen scorers take 54,600 um\ :sup:`2` less. The height is the standard die's, and the die is 36.720 um
+narrower. The LEF blocks the same layers over the whole outline, with signal pins on the same layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Against the standard die
+   * - West
+     - ``pix_*`` (71)
+     - the same places
+   * - East
+     - ``score_*`` (26)
+     - the same heights, on the east edge at x = 144.882 um
+   * - North
+     - ``s_axi_*`` and ``aclk`` (116)
+     - each 36.720 um further west, from x 122.652 to 135.132 um (159.372 to 171.852 um on the standard die)
+   * - South
+     - ``clk``, ``rst_n``, ``scan_in[5:0]``, ``scan_out[7:0]``
+     - the same places
+   * - South
+     - ``scan_en``, ``scan_in[7:6]``
+     - 36.720 um further west, at x 114.108, 140.220 and 140.316 um
+
+The pixel and score wiring of the chip therefore does not change, and the AXI4-Lite wiring keeps its place against
+the east edge. The north edge is 36.720 um shorter, so a row of compact dies packs 36.720 um tighter than a row of
+standard dies. ``make check-compact-lef LAYOUT=compact`` holds the abstract to these places.
+
+The M9 supply straps keep the 10.8 um pitch and 1.6 um width, with 13 VDD and 13 VSS shapes (16 and 17 on the
+standard die), and the M8 straps are as on the standard die. ``make views LAYOUT=compact`` writes the derivative's
+views into ``build/compact/views/``. In the models of run 014, ``clk`` has a minimum period of 909.2, 701.9 and
+596.0 ps at SS, TT and FF, and ``aclk`` 739.3, 500.8 and 363.5 ps (estimates, as above). The mean clock arrival
+at the registers is 211.2, 157.2 and 127.0 ps for ``clk`` and 145.8, 106.8 and 85.1 ps for ``aclk``. One compact
+scorer takes 61.9 mW on the workload at TT (run 014, an estimate), and its static IR drop inside the macro is
+0.76% on VDD and 0.57% on VSS, with ideal supplies at the M9 pins.
+
 Power and IR drop
 -----------------
 

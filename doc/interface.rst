@@ -197,11 +197,15 @@ a release that changes only metal also reads a new value.
    * - 2.0 and 2.1, the fast grade
      - 0x03
      - 0x4B4E0803
+   * - 3.0, the compact derivative
+     - 0x03
+     - 0x4B4E0803
 
 Release 2.0 is a fast grade of release 1.2 at 1.2 GHz. Its cycle behaviour, register map and revision are release
 1.2's, so everything in this document holds for both grades when counted in ``clk`` edges. Only the period differs.
 Release 2.1 is release 2.0's layout, unchanged, signed off with the bench corrected at the power-up reset; the
-power-up outcomes under `Resets`_ hold for every release.
+power-up outcomes under `Resets`_ hold for every release. Release 3.0 is the standard grade's RTL on a smaller die, with the
+same cycle behaviour, register map and revision.
 
 ``STATUS`` is read at the read's handshake edge H from core registers, so it gives the state after ``clk`` edge
 H-1: ``SCORES`` counts the scores given at edges up to H-1, and ``BUSY`` is 1 when a pixel accepted at edge H-1 or

@@ -535,6 +535,9 @@ outputs). ``make stage-timing`` gives each such cell to the unit whose registers
 The fast grade's synthesis of the release 1.2 RTL at 833 ps gives 18,730 cells at 8 lanes, 3.5% more than at
 941 ps, with 10.3% SLVT, 30.5% LVT and 59.3% RVT cells, and 6.9% SLVT after the layout.
 
+The compact derivative synthesizes the same RTL at 941 ps: 18,097 cells by sign-off's count, with 6.1% SLVT,
+24.9% LVT and 69.0% RVT cells, and 2.5% SLVT after the layout.
+
 Power
 -----
 
@@ -554,4 +557,5 @@ metal on the release 1.1 base layers. Release 2.0 is a base-layer respin, so ``r
 are still built, are recovered by taking the patches out in reverse, and checked against
 ``eco/flagged/base_sources.sha256``. The fast grade changes no RTL. Release 2.1 changes the bench alone: it judges
 the score outputs from edge l+1 of the power-up reset (review row R20), and its correction,
-``eco/bench_power_up.patch``, is taken out first when release 1.1's sources are recovered.
+``eco/bench_power_up.patch``, is taken out first when release 1.1's sources are recovered. The compact derivative
+of release 3.0 changes no RTL.

@@ -122,6 +122,14 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,366 um2, 57.8%
+   * - `014-compact-outline <014-compact-outline.rst>`_
+     - GDS, sign-off, own checks
+     - +26.0
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 3,302 um2, 72.2%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them. The
@@ -134,4 +142,6 @@ figures come from OpenROAD's extraction, which agrees with sign-off's to 0.1 ps 
 route of the fix's touched nets ended with no overflow. Run 012 is release 2.0, the fast grade: release 1.2's RTL laid out at
 833 ps on release 1.2's outline and pins, with every routed stage on OpenROAD's extraction. Its WNS is at 833 ps;
 the same die reads +62.9 ps against the standard grade's 941 ps. Run 013 is release 2.1: run 012's layout rebuilt from an
-empty build folder to the same final DEF, signed off with the bench corrected at the power-up reset.
+empty build folder to the same final DEF, signed off with the bench corrected at the power-up reset. Run 014 is
+release 3.0, the compact derivative: ``rtl/`` at 941 ps on a die of 144.882 x 92.880 um (13,457 um2) with the SRAMs
+in back-to-back pairs, on extracted wires as in run 012.
