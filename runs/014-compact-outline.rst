@@ -281,9 +281,38 @@ equal to its own RTL (exit 0, 12 s), and against ``rtl/`` after the power-up res
 s: no relation between the registers found within the budget). Neither mutant is proved equivalent, and both are
 listed.
 
+Two more draws with the compact configuration, which holds every directed bench (``--only mutants --seed 10`` and
+``--seed 11``), passed the bars and left these survivors, none proved equivalent and all listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+     - Survivors
+   * - seed 10
+     - 29 of 30 (1 more proved equivalent), control 19 of 20 (1 set aside)
+     - 4: ``window_waiting & issuing`` stuck at 0 in ``window_waiting``'s logic, so that a window access starts up
+       to one ``clk`` cycle later, within the interface's bound; 106 (control): ``candidate_valid`` set through
+       the core reset, so that the merge folds one stale group after the reset, which the next pixel's first
+       group drops
+   * - seed 11
+     - 28 of 30, control 18 of 20 (1 more proved equivalent)
+     - 17 and 103 (control): ``window_idle`` blind to the busy steps or to ``window_done``, so that the access
+       repeats on the same word while the request stands and reads or writes the same data; 26: ``issue_valid``
+       stuck at 1, as mutant 0 of seed 9; 99 (control): the SRAM address loaded from the window word whenever no
+       pixel issues, which changes the address only while the SRAMs are disabled
+
+Each draw put one ``knn_flagged`` mutant among the 30 over all modules, and each was caught; none fell in the
+control share.
+
 Not run
 -------
 
 * The columns floorplan was only sized by the floorplan stage, not laid out.
 * The compact die was not timed at the fast grade's 833 ps.
-* The sign-offs of releases 2.1 and 1.2 were not run again; their layouts were rebuilt to their digests.
+* Release 1.2 was not signed off again, and release 2.1 not with ``--release``; their layouts were rebuilt to
+  their digests. With the sorter's bench, at commit 2a045e8 on the rebuilt fast layout,
+  ``signoff/knn_scorer_fast.toml`` passed again (SIGNOFF PASS, 30 passed), and so did
+  ``signoff/knn_scorer_fast_standard.toml`` (``knn_scorer-fast``, SIGNOFF PASS, 29 passed).
+* No equivalence proof was tried for the survivors of the draws with seeds 10 and 11.

@@ -74,7 +74,10 @@ the standard outline as a base-layer respin that is not a release. Release 1.0 i
 Release 2.1, the fast grade, stays as signed off in run 013 at commit 29baaf3: `signoff/knn_scorer_fast.toml`
 SIGNOFF PASS with and without `--release`, the same die against the standard grade's limits
 (`signoff/knn_scorer_fast_standard.toml`) SIGNOFF PASS, and release 1.2 (`LAYOUT=eco`) SIGNOFF PASS. Both
-fast-die configurations have since gained the sorter's directed bench, and were not run again with it.
+fast-die configurations have since gained the sorter's directed bench. At commit 2a045e8, on the fast layout
+rebuilt to `65baa910...` by the flow of release 3.0, `signoff run signoff/knn_scorer_fast.toml` gave SIGNOFF PASS
+(30 passed) with it, and `signoff run signoff/knn_scorer_fast_standard.toml` (`knn_scorer-fast`) SIGNOFF PASS
+(29 passed).
 
 Changed since release 2.1:
 
@@ -102,8 +105,8 @@ Open, or not measured:
   (`eq-eco`, `LAYOUT=eco`). Sign-off's equivalence proves that netlist equal to the release 1.2 synthesis at every
   register, and the checker proves the synthesis equal to the RTL.
 - No draw of sign-off's mutants has yet put a `knn_flagged` mutant among the 20 control mutants, so the control
-  share is not shown to cover it. In the draws with seeds 4 to 8 (runs 012 and 013), those mutants fell among the
-  30 over all modules.
+  share is not shown to cover it. In the draws with seeds 4 to 11 (runs 012 to 014), those mutants fell among the
+  30 over all modules, where each was caught.
 - Three control mutants of `knn_input` survive the draws and are not proved equivalent (run 013):
   `stage_first`'s core reset removed (seed 5; the equivalence checker gives no answer within an hour, from any
   power-up state or after the reset); `window_waiting` held while the window request is (seed 5; not equal at the
@@ -111,12 +114,19 @@ Open, or not measured:
   checker refuses the SRAM model as logic); and `window_waiting` inverted in `window_waiting & issuing` (seed 6;
   the window response comes up to one `aclk` cycle later, within the interface's bound, so no test can fail it
   without judging a latency that the interface leaves free). No bench at the pins has failed any of them.
-- Two more mutants of `knn_input` survive the draw with seed 9 over all modules (run 014): `issue_valid` held
-  at 1, and held at 1 after the core reset alone. Either keeps the lane, sorter and merge registers loading
+- Two more mutants of `knn_input` survive the draw with seed 9 over all modules (run 014), and one of them the draw
+  with seed 11: `issue_valid` held at 1, and held at 1 after the core reset alone. Either keeps the lane, sorter and merge registers loading
   between pixels, and the next pixel's first group discards what they loaded, so no output should change; only
   the clock gates open more often. The equivalence checker gave no answer (exit 2, 2,378 s) on the second against
   `rtl/` after the power-up reset (`make eq-mutant-knn_input_issue_valid_held`), so neither is proved. The draw's
   third survivor is the `stage_first` mutant above.
+- The draws with seeds 10 and 11 (run 014) leave five more mutants of the window engine and the sorter, none
+  proved equivalent. Without the `window_waiting & issuing` term, a window access starts up to one `clk` cycle
+  later, within the interface's bound. With `window_idle` blind to the busy steps or to `window_done`, the access
+  repeats on the same word while the request stands, and reads or writes the same data. With the SRAM address
+  loaded from the window word whenever no pixel issues, the address changes only while the SRAMs are disabled. With
+  the sorter's `candidate_valid` set through the core reset, the merge folds one stale group after the reset,
+  which the first pixel's first group drops. No bench at the pins has failed any of them.
 - The planted power-up fault is caught at the power-up on the RTL, and in `gatesim` only at a core reset in
   traffic: none of sign-off's four power-up states put a score at edge l+1 of its synthesized netlist.
 - Every path into or out of an SRAM is an estimate, and so are power and static IR drop. The drop is fed over the
@@ -130,8 +140,8 @@ Open, or not measured:
   floorplan was laid out, because it closed. The other one considered, each lane column closed up to its own
   SRAM with every SRAM's pins facing west, needs 145.3 um of core width at the region density of 0.55 against the
   140.6 um of the outline, so the floorplan stage stops on it (run 014); it was not laid out at a higher density.
-- The sign-offs of releases 2.1 and 1.2 were not run again in release 3.0; their layouts were rebuilt to their
-  released digests with its flow. The respin layout (`make finish LAYOUT=respin`) was built through GDS once in
+- Release 1.2 was not signed off again in release 3.0, and release 2.1 not with `--release`; their layouts were
+  rebuilt to their released digests with its flow. The respin layout (`make finish LAYOUT=respin`) was built through GDS once in
   release 1.2 and not signed off, and `LAYOUT=base` was not signed off again.
 
 ## Targets
