@@ -301,7 +301,7 @@ Two more draws with the compact configuration, which holds every directed bench 
      - 17 and 103 (control): ``window_idle`` blind to the busy steps or to ``window_done``, so that the access
        repeats on the same word while the request stands and reads or writes the same data; 26: ``issue_valid``
        stuck at 1, as mutant 0 of seed 9; 99 (control): the SRAM address loaded from the window word whenever no
-       pixel issues, which changes the address only while the SRAMs are disabled
+       pixel is issuing, which changes the address only while the SRAMs are disabled
 
 Each draw put one ``knn_flagged`` mutant among the 30 over all modules, and each was caught; none fell in the
 control share.

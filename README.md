@@ -124,9 +124,9 @@ Open, or not measured:
   proved equivalent. Without the `window_waiting & issuing` term, a window access starts up to one `clk` cycle
   later, within the interface's bound. With `window_idle` blind to the busy steps or to `window_done`, the access
   repeats on the same word while the request stands, and reads or writes the same data. With the SRAM address
-  loaded from the window word whenever no pixel issues, the address changes only while the SRAMs are disabled. With
-  the sorter's `candidate_valid` set through the core reset, the merge folds one stale group after the reset,
-  which the first pixel's first group drops. No bench at the pins has failed any of them.
+  loaded from the window word whenever no pixel is issuing, the address changes only while the SRAMs are
+  disabled. With the sorter's `candidate_valid` set through the core reset, the merge folds one stale group after
+  the reset, which the first pixel's first group drops. No bench at the pins has failed any of them.
 - The planted power-up fault is caught at the power-up on the RTL, and in `gatesim` only at a core reset in
   traffic: none of sign-off's four power-up states put a score at edge l+1 of its synthesized netlist.
 - Every path into or out of an SRAM is an estimate, and so are power and static IR drop. The drop is fed over the
