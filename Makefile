@@ -10,6 +10,7 @@ BUILD  := build
 #   eco     release 1.2, the metal-only FLAGGED fix on the base layers of release 1.1 (build/eco)
 #   base    release 1.1, the base layers on which the fix is made (build/pnr)
 #   compact release 3.0, the standard grade's RTL of rtl/ at 941 ps on an outline 20% smaller than the fast grade's
+#   compact_fast  the RTL of rtl/ laid out for 833 ps on release 3.0's outline and pins, one die for both grades
 #   respin  a full layout of rtl/ at 941 ps (build/respin), a base-layer respin and not a release
 LAYOUT ?= fast
 
@@ -60,16 +61,28 @@ else ifeq ($(LAYOUT),compact)
   GRADE_INPUTS   := $(GRADE_SETTINGS) flow/pins_release_1_2.csv
   SIGNOFF_CONFIG := signoff/knn_scorer_compact.toml
   LAYOUT_PICTURE := doc/layout_compact.png
+else ifeq ($(LAYOUT),compact_fast)
+  SYNTH_DIR      := build/compact_fast/synth
+  PNR_DIR        := build/compact_fast/pnr
+  FINAL_DIR      := build/compact_fast/pnr
+  EQ_DIR         := build/compact_fast/eq
+  SIM_DIR        := build/compact_fast/sim
+  VIEWS_DIR      := build/compact_fast/views
+  FUNC_SDC       := constraints/knn_scorer_fast_func.sdc
+  GRADE_SETTINGS := flow/settings_compact.tcl
+  GRADE_INPUTS   := $(GRADE_SETTINGS) flow/pins_release_1_2.csv
+  SIGNOFF_CONFIG := signoff/knn_scorer_compact_fast.toml
+  LAYOUT_PICTURE := doc/layout_compact_fast.png
 else ifeq ($(LAYOUT),respin)
   SYNTH_DIR      := build/respin/synth
   PNR_DIR        := build/respin/pnr
   FINAL_DIR      := build/respin/pnr
   EQ_DIR         := build/respin/eq
 else
-  $(error LAYOUT is fast, eco, base, compact or respin, not $(LAYOUT))
+  $(error LAYOUT is fast, eco, base, compact, compact_fast or respin, not $(LAYOUT))
 endif
 export GRADE_SETTINGS
-EARLY_CONFIG := $(if $(filter fast compact,$(LAYOUT)),$(SIGNOFF_CONFIG),signoff/knn_scorer.toml)
+EARLY_CONFIG := $(if $(filter fast compact compact_fast,$(LAYOUT)),$(SIGNOFF_CONFIG),signoff/knn_scorer.toml)
 
 .PHONY: all base-sources model cases bench bench-starts signoff own-checks signoff-function signoff-early ci clean
 all: synth
@@ -113,7 +126,7 @@ cases:
 # The bench on the RTL from all ones and from random power-up states, of which gate-level simulation at sign-off
 # takes three: no output may be judged before its domain's reset has acted, and the design must act by the
 # interface's edges from any state.
-BENCH_DESIGN := $(if $(filter fast,$(LAYOUT)),design_fast.json,design.json)
+BENCH_DESIGN := $(if $(filter fast compact_fast,$(LAYOUT)),design_fast.json,design.json)
 BENCH_STARTS ?= 64
 
 bench-starts:
@@ -127,8 +140,8 @@ bench-starts:
 OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-reset-x check-spares views \
   check-floorplan-damaged check-place-damaged check-layout-damaged check-scan-damaged check-reset-x-damaged \
   check-spares-damaged check-views-damaged check-reports-damaged $(if $(filter eco,$(LAYOUT)),eq-eco eq-eco-synth check-eco-lef) \
-  $(if $(filter fast compact,$(LAYOUT)),stage-timing) $(if $(filter fast,$(LAYOUT)),check-fast-lef) \
-  $(if $(filter compact,$(LAYOUT)),check-compact-lef)
+  $(if $(filter fast compact compact_fast,$(LAYOUT)),stage-timing) $(if $(filter fast,$(LAYOUT)),check-fast-lef) \
+  $(if $(filter compact compact_fast,$(LAYOUT)),check-compact-lef) $(if $(filter compact_fast,$(LAYOUT)),check-compact-fast-lef)
 
 signoff: $(SIGNOFF_INPUTS)
 	@test -n "$(SIGNOFF_CONFIG)" || { echo "the respin layout is not a release and has no sign-off"; exit 1; }

@@ -114,7 +114,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
 
 # The checks read the grade's settings over the common ones, and hold the compact outline to its own targets.
 CHECK_SETTINGS := --settings flow/settings.tcl $(if $(GRADE_SETTINGS),--settings $(GRADE_SETTINGS))
-CHECK_OUTLINE  := $(if $(filter compact,$(LAYOUT)),--outline compact --pin-list flow/pins_release_1_2.csv)
+CHECK_OUTLINE  := $(if $(filter compact compact_fast,$(LAYOUT)),--outline compact --pin-list flow/pins_release_1_2.csv)
 
 check-floorplan: $(PNR_DIR)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_SETTINGS) $(CHECK_OUTLINE) --floorplan $(PNR_DIR)/1_floorplan.def \
@@ -164,6 +164,17 @@ check-compact-lef: $(VIEWS_DIR)/knn_scorer.lef scripts/check_compact_pins.py
 	  --reference-width 181.602 --height 92.88 > /dev/null; then \
 	  echo "FAIL the pin check passes a copy with one pin shape moved by a site"; exit 1; \
 	else echo "PASS the pin check fails a copy with one pin shape moved by a site"; fi
+
+# The compact die at the fast grade carries release 3.0's abstract pin for pin, so that a chip swaps one grade for
+# the other without a change to its floorplan.
+.PHONY: check-compact-fast-lef
+ifeq ($(LAYOUT),compact_fast)
+build/compact/views/knn_scorer.lef:
+	@$(MAKE) --no-print-directory LAYOUT=compact build/compact/views/knn_scorer.lef
+endif
+
+check-compact-fast-lef: $(VIEWS_DIR)/knn_scorer.lef build/compact/views/knn_scorer.lef scripts/compare_lef.py
+	$(call compare_abstract,$(VIEWS_DIR)/knn_scorer.lef,build/compact/views/knn_scorer.lef,$(FINAL_DIR)/damaged_compact.lef)
 
 # STAGE TIMING
 

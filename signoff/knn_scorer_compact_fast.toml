@@ -1,0 +1,81 @@
+include = "signoff/knn_scorer_compact_fast.limits.toml"
+design = "design_fast.json"
+
+# The fast grade on the compact outline: the RTL of rtl/ laid out for 833 ps on release 3.0's die and pins, so that
+# one die of 13,457 um2 serves both grades.
+
+[files]
+synth = "build/compact_fast/synth/knn_scorer.v"
+def = "build/compact_fast/pnr/final.def"
+gds = "build/compact_fast/pnr/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/knn_scorer_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/knn_scorer_shift.sdc"]
+
+# DIRECTED BENCHES
+
+# STATUS.FLAGGED across register-port resets that drop a STATUS response, with and without a flagged score.
+[[extra_bench]]
+top = "knn_flagged_reset_tb"
+files = ["tests/knn_flagged_reset_tb.sv"]
+plusargs = ["+test=flagged_reset"]
+
+# SEGMENT byte strobes and the edge at which a SEGMENT write applies, on every segment and byte lane;
+# STATUS.SCORES through 8,192 scores; the merge's first group of a pixel that follows a nearer one.
+[[extra_bench]]
+top = "knn_config_paths_tb"
+files = ["tests/knn_config_paths_tb.sv"]
+plusargs = ["+test=config_paths"]
+
+# The sorter's ranks: pixels that put the eight lanes of a group in random orders, for every k.
+[[extra_bench]]
+top = "knn_sorter_ranks_tb"
+files = ["tests/knn_sorter_ranks_tb.sv"]
+plusargs = ["+test=sorter_ranks"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location in the layout flow"
+
+# POWER
+
+[power]
+mode = "func"
+workload = "test=workload,period_ns=0.833"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# FAULTS
+
+# The bench judges score_valid and the score stream from edge l+1 of the power-up reset, where the core reset has
+# acted. A score register that has lost the core's in-reset indicator presents a score held by the power-up state
+# after edge l+1: the bench fails it on the RTL from some random power-up states, and in gate-level simulation at
+# the core reset in mid-run.
+[[fault]]
+name = "power_up_score_valid_rtl"
+patch = "tests/faults/power_up_score_valid.patch"
+command = "make bench-starts LAYOUT=compact_fast"
+says = "score_valid: after edge 2 is 1, expected 0"
+
+[[fault]]
+name = "power_up_score_valid_gates"
+patch = "tests/faults/power_up_score_valid.patch"
+build = "make synth LAYOUT=compact_fast"
+fails = "gatesim:synth/test=core_reset,period_ns=0.833"

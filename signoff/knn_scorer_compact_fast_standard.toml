@@ -1,0 +1,64 @@
+include = "signoff/knn_scorer_compact.limits.toml"
+name = "knn_scorer_compact-fast"
+design = "design.json"
+
+# The compact die at the fast grade against the standard grade's compact limits and constraints, so that one die
+# serves both grades.
+
+[files]
+synth = "build/compact_fast/synth/knn_scorer.v"
+def = "build/compact_fast/pnr/final.def"
+gds = "build/compact_fast/pnr/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/knn_scorer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/knn_scorer_shift.sdc"]
+
+# DIRECTED BENCHES
+
+# STATUS.FLAGGED across register-port resets that drop a STATUS response, with and without a flagged score.
+[[extra_bench]]
+top = "knn_flagged_reset_tb"
+files = ["tests/knn_flagged_reset_tb.sv"]
+plusargs = ["+test=flagged_reset"]
+
+# SEGMENT byte strobes and the edge at which a SEGMENT write applies, on every segment and byte lane;
+# STATUS.SCORES through 8,192 scores; the merge's first group of a pixel that follows a nearer one.
+[[extra_bench]]
+top = "knn_config_paths_tb"
+files = ["tests/knn_config_paths_tb.sv"]
+plusargs = ["+test=config_paths"]
+
+# The sorter's ranks: pixels that put the eight lanes of a group in random orders, for every k.
+[[extra_bench]]
+top = "knn_sorter_ranks_tb"
+files = ["tests/knn_sorter_ranks_tb.sv"]
+plusargs = ["+test=sorter_ranks"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location in the layout flow"
+
+# POWER
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
