@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through it
-by hand. A second reading of the plan added cases C1 to C3. Each row gives the failing case, its severity, what we
+by hand. A second reading of the plan added cases C1 to C3. Each row gives the failing case, its severity, what
 changed, and the bench run or layout run that covers it. Bench runs are named by their plusargs in
 ``design.json``.
 

@@ -4,7 +4,7 @@ Interface of knn_scorer
 This document gives what is seen at the ports and registers of ``knn_scorer``, fully enough to verify the block
 from outside. Edges are rising edges of ``clk`` unless an ``aclk`` edge is named. Because ``aclk`` is ``clk``
 divided by two and rises with every other rising edge of ``clk``, every ``aclk`` edge is also a ``clk`` edge, and
-we count both in ``clk`` edges. The block has eight lanes (``LANES`` = 8), so a pixel takes ``GROUPS`` = 8 cycles.
+both are counted in ``clk`` edges. The block has eight lanes (``LANES`` = 8), so a pixel takes ``GROUPS`` = 8 cycles.
 
 Ports
 -----

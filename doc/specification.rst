@@ -3,8 +3,8 @@ Honeyberry-KNN scorer: specification
 
 ``knn_scorer`` is the nearest-neighbour outlier scorer of the inspector's image processor, one per sensor tap. It
 takes a pixel of eight signed 8-bit channels and a 5-bit segment code, forms the exact squared Euclidean distance to
-each of the 64 reference vectors of that segment, and reports the k-th smallest distance with a defect flag. We
-build it as one flat ASAP7 hard macro at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with about 18,000
+each of the 64 reference vectors of that segment, and reports the k-th smallest distance with a defect flag. It
+is built as one flat ASAP7 hard macro at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with about 18,000
 cells and eight 256x64 SRAMs. A fast grade of the same function, pins and outline runs at 1.2 GHz (833 ps).
 What is seen at the ports and registers is given in :doc:`interface`, and this document gives how the block does
 it.
@@ -62,7 +62,7 @@ copies load at e+2 and not at acceptance, so that a pixel accepted at e+8 cannot
 group of the pixel before it has passed L1 at e+10. Two pixels are in flight, so the segment, k and threshold travel
 with each pixel: the lookup register at e+1, then a second register loaded with group 0 of the merge at e+8.
 
-We kept the spare latency as a reserve. Every arithmetic stage (L1, L2, L3, S, M) is cut to about the depth of the
+The spare latency is kept as a reserve. Every arithmetic stage (L1, L2, L3, S, M) is cut to about the depth of the
 merge loop, which cannot be split.
 
 Fast grade
@@ -176,10 +176,10 @@ Memories
 --------
 
 Eight ``fakeram_256x64`` SRAMs of the ASAP7 platform (16.72 x 42.0 um, all signal pins on M4 along the left edge,
-218 ps clock to output in its typical-only view, which we time with a 10% derate) hold 32 segments of 64
+218 ps clock to output in its typical-only view, which is timed with a 10% derate) hold 32 segments of 64
 references. Reference r of segment s lives in SRAM r mod 8 at word {s, r div 8}. At 8 lanes, lane i reads SRAM i. At
 4 lanes, lane i reads SRAM i in even groups and SRAM i+4 in odd groups. Chip enable is low on every idle cycle. The
-platform's simulation model ORs each write into the old word, so ``knn_sram`` is simulated with our own model
+platform's simulation model ORs each write into the old word, so ``knn_sram`` is simulated with the project's own model
 (``models/fakeram_256x64.sv``), which writes the word as given.
 
 Register port and window
@@ -246,7 +246,7 @@ Clocks
 ``clk`` is 941 ps. ``aclk`` is ``clk`` divided by two upstream, delivered on its own pin and rising with every other
 rising edge of ``clk``. Both are primary clocks in the constraints, created at time zero, and every path between
 them is timed as synchronous, with no false path and no clock group. The integrator delivers ``aclk`` within 20 ps
-of ``clk`` at the pins, and we add those 20 ps to the uncertainty of every path between the two clocks, in both
+of ``clk`` at the pins, and those 20 ps are added to the uncertainty of every path between the two clocks, in both
 directions. ``aclk`` drives only the register port and its registers. A value that crosses leaves a register on one
 side and lands in a register on the other.
 
@@ -325,11 +325,11 @@ Compact outline
 The compact derivative (release 3.0, ``LAYOUT=compact``) lays out the same RTL at 941 ps on a die 20% smaller,
 for the image processor's sixteen scorers. It keeps the standard die's height of 92.880 um, because the two SRAM
 rows of 42 um set it, and gives up the 2:1 ratio for width. The die area may be at most 13,490 um\ :sup:`2`,
-which at that height is 145.2 um. We take a core of 2,603 sites by 328 rows, 140.562 x 88.560 um inside a die of
+which at that height is 145.2 um. The core is 2,603 sites by 328 rows, 140.562 x 88.560 um inside a die of
 144.882 x 92.880 um (13,457 um\ :sup:`2`). Its width is 680 sites less than the standard core's, a multiple of
 the 0.432 um column grid, so the pins that move with the east edge stay on their tracks. With about 2,713
 um\ :sup:`2` of cells and 5,618 um\ :sup:`2` of SRAM, the starting utilization is 66.9%, against 53% on the
-standard outline. We allow the same nine points of growth to the routed layout, so its ceiling is 76%.
+standard outline. The routed layout is allowed the same nine points of growth, so its ceiling is 76%.
 
 The standard floorplan leaves a channel of about 8 um behind each SRAM's east face, which carries no pins, and a
 2 um halo on both sides of every SRAM. In the compact floorplan the SRAMs of columns 0 and 1, and of columns 2

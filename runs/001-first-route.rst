@@ -10,7 +10,7 @@ SRAM clock pins
 Each SRAM clock pin loads 25 fF, about fifty flop clock pins. In the first trial the pins joined the nearest leaf
 net of the register tree after the tree was built. Two SRAMs then shared a leaf, and their clock arrived at up to
 313 ps (SS, late) against 236 ps at the latest flop. The SRAM inputs need 50 ps of hold, so hold repair added 802
-buffers, most of them on the write data in front of the SRAM pins. We gave each SRAM a buffer of its own beside the
+buffers, most of them on the write data in front of the SRAM pins. Each SRAM was given a buffer of its own beside the
 pin, fed from the net above the nearest leaf buffer.
 
 .. list-table::

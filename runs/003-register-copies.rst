@@ -29,7 +29,7 @@ inverters:
 Trial
 -----
 
-We tried copying these flops in the layout. After the first global placement, each flop with more than 22 sink pins
+Copying these flops in the layout was tried first. After the first global placement, each flop with more than 22 sink pins
 was copied until every copy drove at most 22 of them, with its sinks cut into groups along the wider side of their
 spread. The copies took the same clock, data and scan enable, were placed amid their groups and were stitched into
 the chains like any other flop.

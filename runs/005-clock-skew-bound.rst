@@ -1,9 +1,9 @@
 005: clock skew bound
 =====================
 
-Run 004's clk tree spread its registers' arrivals over 33.5 ps at SS, against the 30 ps limit of our clock check.
-The tree builder's own bound was 25 ps, and repair and routing widened the result by some 10 ps. We set the
-bound to 15 ps and reran from the clock tree.
+Run 004's clk tree spread its registers' arrivals over 33.5 ps at SS, against the 30 ps limit of the own clock check.
+The tree builder's own bound was 25 ps, and repair and routing widened the result by some 10 ps. The
+bound was set to 15 ps and the layout rerun from the clock tree.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 ====================================================
 
 The locked limits changed at RTL freeze: the ``cells`` bound is now 36,000 and a goal holds the die area between
-16,300 and 17,400 um\ :sup:`2`. We copied them unchanged (commit c6dade5) and ran ``make signoff`` from an empty
+16,300 and 17,400 um\ :sup:`2`. They were copied unchanged (commit c6dade5) and ``make signoff`` ran from an empty
 ``build/``, with the flow's pinned thread counts (4 for synthesis and placement, 8 from the clock tree on, 8 jobs
 for the sign-off command). The target took 19 min 22 s: synthesis and the layout to GDS about 3 min, the sign-off
 11 min 30 s, the own checks the rest.

@@ -2,9 +2,9 @@
 =============================================
 
 Run 008 showed that the flow repeats itself for one netlist, but the clk skew at the registers had moved from
-20.5 ps (run 005) to 33.7 ps (run 006) on netlists one flop apart. We traced each register's clock arrival at SS
+20.5 ps (run 005) to 33.7 ps (run 006) on netlists one flop apart. Each register's clock arrival was traced at SS
 through the clock tree stage of run 007, saving the database after each step, and through routing and the ECO.
-Arrivals are the midpoint of early and late, as in our clock check.
+Arrivals are the midpoint of early and late, as in the own clock check.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ one more sink (3,012 sinks). The nearest-leaf search is gone. No setting changed
 
 The same netlist was taken through the clock tree, routing and ECO stages on the committed placement and on three
 placements drawn with other placement seeds (scratch runs, not part of the flow), with the old and the new clock
-tree stage. Figures are from our clock check (``make check-layout-timing``) and the flow's timing on extracted
+tree stage. Figures are from the own clock check (``make check-layout-timing``) and the flow's timing on extracted
 wires.
 
 .. list-table::
@@ -133,7 +133,7 @@ rebuilt every stage, passed the whole sign-off and then the own checks, 13 of 13
     figures: ... cell_area_um2=3247.1 wire_length_um=2.3502e+05 power_mw=61.924 period_ns=0.941 setup_slack_ns=0.037335 hold_slack_ns=0.011631 ...
     SIGNOFF PASS knn_scorer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The record check passed against run 007's figures, within 2%. We then wrote this layout's figures into
+The record check passed against run 007's figures, within 2%. This layout's figures were then written into
 ``runs/signoff.csv`` (``--only size,placement,routing,slack,power,exceptions --record``), and ran the release
 bars on the same layout, which compare against them (below).
 
@@ -189,8 +189,8 @@ Clock skew on the clean rebuild
 -------------------------------
 
 The clean rebuild repeats the figures of the trial run on the committed placement to the tenth of a picosecond
-(clk skew 10.9 / 8.4 / 8.8 ps at SS / TT / FF, aclk 9.7 / 8.3 / 8.9 ps), and our clock check passes at every
-corner. Our clock check's lines::
+(clk skew 10.9 / 8.4 / 8.8 ps at SS / TT / FF, aclk 9.7 / 8.3 / 8.9 ps), and the own clock check passes at every
+corner. The own clock check's lines::
 
     PASS clocks.clk.SS: 3004 registers, insertion 203.6 to 214.5 ps (mean 210.3), skew 10.9 ps (limit 30), clock slew up to 42.7 ps, SRAMs 204.4 to 213.2 ps
     PASS clocks.aclk.SS: 948 registers, insertion 126.9 to 136.7 ps (mean 131.7), skew 9.7 ps (limit 30), clock slew up to 37.3 ps
@@ -229,8 +229,8 @@ No SRAM starts or ends any of these fifteen paths, so none is an estimate. Sign-
 
 The worst setup paths run from the ``pix_valid`` pin, whose budget leaves 329 ps of the cycle, through the input
 stage's acceptance logic (192 ps of cells) into flops at the west edge. Their skew term is the capture flop's
-early clock against the reference register's mean arrival, and half of it is the 5% derate on the clock paths. We
-would try next to give those few capturing flops a later clock (useful skew of about 20 ps) where their own
+early clock against the reference register's mean arrival, and half of it is the 5% derate on the clock paths. The next
+step would be to give those few capturing flops a later clock (useful skew of about 20 ps) where their own
 launching paths allow it, and to move the acceptance gates nearer the pin. Neither was tried, since no limit fails.
 The worst hold paths are the AXI write data into the ``SEGMENT`` registers, where the hold buffers carry the path
 against 12.9 ps of skew between the port's reference register and the capturing flops.
@@ -306,5 +306,5 @@ Not run or not judged
 
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge: nothing is frozen for an ECO, no view is
 committed, the block has no hardened partition, and the project lists no fault of its own. The kit has no antenna
-rules. The seed placements of the trial runs were not signed off; only our clock, layout and scan checks ran on
+rules. The seed placements of the trial runs were not signed off; only the own clock, layout and scan checks ran on
 them. The views and the three reports were made by ``make views`` within the own checks of the clean rebuild.

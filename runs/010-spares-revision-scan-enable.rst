@@ -83,7 +83,7 @@ Routed clock tree repair
 ------------------------
 
 The ECO stage evened out the routed tree with the router's own repair, judged by a skew that counts clock gate and
-SRAM pins. We judged it at the registers instead, by ``make check-layout-timing``, with the step and without it, on
+SRAM pins. It was judged at the registers instead, by ``make check-layout-timing``, with the step and without it, on
 the netlist before the fanout copies (committed placement, and placements drawn with seeds 2 and 3 in scratch runs)
 and on this run's netlist. Flow slack is the 8_finish figure.
 
@@ -212,7 +212,7 @@ Against run 009:
    * - Shift setup at SS, sign-off
      - +4.40 ns
      - +4.19 ns (now with ``scan_en`` and the capture paths)
-   * - Worst setup path, our margins report (flow's SPEF)
+   * - Worst setup path, the own margins report (flow's SPEF)
      - +37.2 ps
      - +28.5 ps, L2 of lane 5
    * - clk skew at SS / TT / FF (own check)
@@ -244,7 +244,7 @@ Against run 009:
      - 21 / 2.1%
 
 Sign-off reads the worst setup at +34.3 ps on a path from the input stage's window data into the register port's
-read data (``clk`` to ``aclk``), while our margins report, on the flow's own extraction, reads +28.5 ps on lane 5's
+read data (``clk`` to ``aclk``), while the own margins report, on the flow's own extraction, reads +28.5 ps on lane 5's
 L2 stage. In run 009 the two agreed within 0.1 ps. The stage table at placement reads 160 ps of spread, against
 73.7 ps once routed: it is taken before the clock tree and repair, and no limit applies there.
 
@@ -252,7 +252,7 @@ Not run or not judged
 ---------------------
 
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, and the kit has no antenna rules. The seed
-placements were not signed off; only our clock check and the flow's timing ran on them. No fix has yet been made
+placements were not signed off; only the own clock check and the flow's timing ran on them. No fix has yet been made
 with the spares or the revision cells, so that a metal-only change on these base layers routes clean is not shown
 here. The 4-lane build was synthesized for the size table and not laid out.
 

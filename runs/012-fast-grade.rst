@@ -8,7 +8,7 @@ outline and pins. The head's ``rtl/`` and ``tb/`` became release 1.2's, with ``k
 Timing plan
 -----------
 
-We timed the routed layout of release 1.2 (run 011, final DEF ``188be2c6...``) at 833 ps with the fast grade's
+The routed layout of release 1.2 (run 011, final DEF ``188be2c6...``) was timed at 833 ps with the fast grade's
 functional constraints, on its OpenROAD extraction, which agrees with sign-off's (review row R13), at SS with
 uncertainty and OCV, by ``make stage-timing LAYOUT=eco STAGE_SDC=constraints/knn_scorer_fast_func.sdc``. Each row
 is the worst path of the stage:
@@ -37,7 +37,7 @@ the 14 cells after it take 573 ps. Five stages miss by 57 to 74 ps and the merge
 them the path is cell delay, with 3 to 8 ps of wire, and the cells are mostly regular threshold voltage: synthesis
 at 941 ps had picked 69% RVT, 25% LVT and 6% SLVT cells, since the longer period did not need faster ones.
 
-The levers, per stage, in the order we would use them:
+The levers, per stage, in the order of use:
 
 * L1 (SRAM read), L2, L3, S, score and the pixel inputs: the threshold voltage of the critical cells, by
   synthesizing at the 833 ps constraints. At SS, an LVT cell takes 19 to 24% less than its RVT twin and an SLVT

@@ -11,7 +11,7 @@ Plan
 
 The height stays at 92.880 um, since the two SRAM rows of 42 um set it, and the width is recovered. The picture
 of the standard die shows about 8 um of empty channel behind each SRAM's east face, which has no pins, and 2 um
-halos on both sides of every SRAM. We took a core of 2,603 sites by 328 rows (140.562 x 88.560 um, die 144.882 x
+halos on both sides of every SRAM. The core is 2,603 sites by 328 rows (140.562 x 88.560 um, die 144.882 x
 92.880 um, 13,457 um\ :sup:`2`), 680 sites narrower than the standard core, so that the pins that move with the
 east edge stay on the 0.432 um grid. Synthesis at 941 ps gave 2,713 um\ :sup:`2` of cells (18,097 cells), so the
 floorplan starts at 66.9%. The specification's floorplan section gives the whole plan, and review rows R21 to R26
@@ -232,7 +232,7 @@ Against the fast die judged at 941 ps and release 1.2, all from sign-off:
      - +12.8 ps
 
 The IR drop is about a sixth higher. The same current reaches the cells over 13 M9 straps of each rail instead
-of 16 and 17, which we take to be the cause; the drop map was not analysed further. The fast die reads more setup slack at 941 ps because its netlist was synthesized for 833 ps.
+of 16 and 17, which is taken to be the cause; the drop map was not analysed further. The fast die reads more setup slack at 941 ps because its netlist was synthesized for 833 ps.
 
 Released layouts
 ----------------

@@ -136,7 +136,7 @@ and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because
 whole sign-off passed on runs 005 to 010. Run 008 rebuilt run 007 from an empty build folder and repeated it
 exactly. Run 009, rebuilt the same way, is release 1.0. Run 010 is release 1.1, with spare cells, the revision in
 tie cells and ``scan_en`` timed in shift mode, and runs/signoff.csv holds its figures. Its setup and hold here come
-from our margins report on the flow's extraction; sign-off read +34.3 ps and +12.8 ps. Run 011 is release 1.2: the
+from the own margins report on the flow's extraction; sign-off read +34.3 ps and +12.8 ps. Run 011 is release 1.2: the
 fix of ``STATUS.FLAGGED`` in metal and vias on run 010's base layers, which the flow rebuilt byte for byte. Its
 figures come from OpenROAD's extraction, which agrees with sign-off's to 0.1 ps on its worst paths, and the global
 route of the fix's touched nets ended with no overflow. Run 012 is release 2.0, the fast grade: release 1.2's RTL laid out at
