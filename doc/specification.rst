@@ -382,6 +382,90 @@ their places. The power grid, the spare cells and their spread over the unit reg
 are as on the standard outline. The SRAMs' M4 supply stripes run the whole width of the macro, so the mirrored
 ones meet the M5 straps of the SRAM grid as before.
 
+Compact outline at the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact die at the fast grade (``LAYOUT=compact_fast``) lays out the RTL of ``rtl/`` synthesized for 833 ps on
+release 3.0's outline and pins, so that one die of 13,457 um\ :sup:`2` serves both grades, as the fast die of
+release 2.0 serves both on the standard outline. The netlist is the fast die's: the fast die's floorplan holds it
+at 53.4% of a 15,700 um\ :sup:`2` core, so 8,384 um\ :sup:`2` of cells and SRAM, which is 67.3% of the compact
+core's 12,448 um\ :sup:`2`. The starting utilization is 67.3% (66.9% for the 941 ps netlist), and the routed
+ceiling stays at 76%.
+
+The timing plan by stage, from the fast die at 833 ps (run 013, the layout of release 2.0 rebuilt to the same
+DEF as run 012) and the compact die at 941 ps (run 014). Placed slacks are from the placement stage's stage table
+and worst endpoints, on estimated wires; routed slacks from ``make stage-timing`` on the final netlist and
+parasitics, in ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Stage
+     - Fast die at 833 ps, placed / routed
+     - Compact die at 941 ps, placed / routed
+     - What the compact outline changes at 833 ps
+   * - SRAM address and write data
+     - \- / +284.0
+     - \- / +333.9
+     - The bus reaches four pin faces instead of eight, over a shorter die; 15 ps of wire at 941 ps. No risk.
+   * - SRAM read and L1
+     - +85.8 / +32.0
+     - +88.2 / +44.7
+     - Cell-bound (15 ps of wire on the fast die, 6 ps on the compact). The SRAM and its lane face each other in
+       a 10 um strip; the netlist's 833 ps cells set the slack, so about +32 ps is expected.
+   * - Pixel broadcast
+     - \- / +254.2
+     - \- / +243.1
+     - The broadcast from the input strip crosses the first SRAM pair to the middle and east channels, 25.5 ps
+       of wire at 941 ps. More than 200 ps to spare is expected.
+   * - L2, L3
+     - +79.4, +39.7 / +33.2, +29.3
+     - +42.8, +2.9 / +39.1, +31.9
+     - Inside a lane's region, cell-bound (under 4 ps of wire on both dies). The compact lane regions are 10.0
+       to 10.2 um wide at the same density.
+   * - X (lanes to the sorter)
+     - +193.0 / +295.9
+     - +349.0 / +418.9
+     - The lanes' distances reach the sorter in the east strip across a die 36.7 um narrower. Wire 64.6 ps on
+       the fast die, 40.6 ps on the compact. No risk.
+   * - S, M, score
+     - +22.3, +100.6, +53.7 / +37.3, +90.2, +37.6
+     - +53.5, +123.0, +51.6 / +57.4, +126.9, +38.9
+     - In the east strip, which keeps its width and fill; cell-bound.
+   * - Window read data (``clk`` to ``aclk``)
+     - -13.3 / +144.8
+     - +95.8 or more / +196.5
+     - The input stage's write-data flops drive the SRAMs' four pin faces and the register port's read mux in
+       the east strip. The budget is one ``clk`` period, so it loses 108 ps against 941 ps: about +90 ps
+       routed, and a miss at placement like the fast die's, repaired after the clock tree.
+   * - Register port, port to core
+     - \- / +353.6, +196.9
+     - \- / +469.2, +187.2
+     - In the east strip; no risk.
+   * - Pixel pins in, ``pix_ready``, score pins
+     - \- / +25.1, +87.8, +200.4
+     - \- / +25.4, +111.7, +266.7
+     - Set by the port budgets (65% and 45% of the period outside the macro) and the acceptance logic, not by
+       the outline; about +25 ps expected for ``pix_valid``.
+   * - Worst at placement
+     - -41.5 (the core reset into the input stage's score count)
+     - +2.9 (L3)
+     - Placement is judged within 5% of the period (41.65 ps), the repair after the clock tree closes it.
+   * - Hold, worst of SS and FF
+     - +10.2 (FF)
+     - +12.7 (FF)
+     - The compact tree is shorter (mean ``clk`` arrival 211.2 ps against 228.8 ps at SS), so short paths
+       into the SRAMs keep less delay. Hold is repaired with the same margins, and the hold buffers' area comes
+       out of the same 76% ceiling.
+
+The compact die at 941 ps has more slack in the cell-bound stages than the fast die only where its netlist is
+slower: at 833 ps each stage's slack is expected near the fast die's, and the denser outline changes only the
+wire shares, which are under 65 ps in every stage. The plan therefore starts from release 3.0's floorplan
+unchanged: its regions, halos, pin places, power grid and spares. Should a stage miss, the levers in order are
+the repair stage's margins, the lane regions' density, and the place of the register port's read mux. Review rows
+R28 to R33 give the risks and the run that answers each.
+
 Spare cells
 ~~~~~~~~~~~
 
