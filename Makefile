@@ -6,13 +6,15 @@ PYTHON ?= python3
 BUILD  := build
 
 # LAYOUT selects the layout that sign-off and the own checks judge:
-#   fast    release 2.0, the fast grade: the RTL of rtl/ laid out for 833 ps on the outline and pins of release 1.2
+#   fast    releases 2.0 and 2.1, the fast grade: the RTL of rtl/ laid out for 833 ps on the outline and pins of
+#           release 1.2
 #   eco     release 1.2, the metal-only FLAGGED fix on the base layers of release 1.1 (build/eco)
 #   base    release 1.1, the base layers on which the fix is made (build/pnr)
 #   compact release 3.0, the standard grade's RTL of rtl/ at 941 ps on an outline 20% smaller than the fast grade's
-#   compact_fast  the RTL of rtl/ laid out for 833 ps on release 3.0's outline and pins, one die for both grades
+#   compact_fast  release 3.1, the default: the RTL of rtl/ laid out for 833 ps on release 3.0's outline and pins,
+#           one die of 13,457 um2 signed off at both grades
 #   respin  a full layout of rtl/ at 941 ps (build/respin), a base-layer respin and not a release
-LAYOUT ?= fast
+LAYOUT ?= compact_fast
 
 # The RTL of rtl/ is release 1.2's, and the bench of tb/ release 1.2's with the power-up correction of release 2.1.
 # Release 1.1's sources, from which the base layers are built, are recovered from them by taking the bench's
@@ -171,7 +173,8 @@ signoff-early: $(PNR_DIR)/4_place.odb
 # Each step runs even when one before it failed, and the last line counts them. A step named target@layout makes the
 # target for that layout.
 CI_STEPS := model bench-starts signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
-  check-floorplan-damaged check-spares-placed place@compact signoff-early@compact check-floorplan@compact \
+  check-floorplan-damaged check-spares-placed place@fast signoff-early@fast check-floorplan@fast \
+  check-floorplan-damaged@fast check-spares-placed@fast place@compact signoff-early@compact check-floorplan@compact \
   check-floorplan-damaged@compact check-spares-placed@compact
 
 ci:

@@ -68,11 +68,11 @@ to_ns = "workload_end_ns"
 [[fault]]
 name = "power_up_score_valid_rtl"
 patch = "tests/faults/power_up_score_valid.patch"
-command = "make bench-starts"
+command = "make bench-starts LAYOUT=fast"
 says = "score_valid: after edge 2 is 1, expected 0"
 
 [[fault]]
 name = "power_up_score_valid_gates"
 patch = "tests/faults/power_up_score_valid.patch"
-build = "make synth"
+build = "make synth LAYOUT=fast"
 fails = "gatesim:synth/test=core_reset,period_ns=0.833"
