@@ -250,3 +250,42 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
        of group 0 in every order, and checks the k-th smallest of 2,000 pixels for each k against all 64 distances.
      - The draw with seed 9 catches the mutant with it (run 014); the mutation made by hand in a copy of ``rtl/``
        fails it with 34 errors.
+   * - R28
+     - Compact die at the fast grade: the input stage's write-data flops drive the SRAMs' four pin faces and the
+       register port's read data in the east strip, and the read data (``clk`` to ``aclk``) has one ``clk``
+       period, 108 ps less than at 941 ps. The fast die missed it at placement by 13.3 ps.
+     - medium
+     - No design change; the repair after the clock tree and on global routes sizes and buffers the bus.
+     - Run 015: -24.7 ps at placement on one endpoint (the only one below zero), +191.5 ps routed at SS with
+       37.3 ps of wire.
+   * - R29
+     - Compact die at the fast grade: the SRAM read and the lanes' stages L1 to L3 at 833 ps in lane strips of
+       10 um, where the SRAM's pins, the lane's logic and the SRAM inputs' hold buffers meet.
+     - medium
+     - No design change: the 833 ps netlist's cells, release 3.0's strips at the same density.
+     - Run 015: SRAM read and L1 +68.5 ps, L2 +52.1 ps, L3 +55.3 ps at SS, none with more than 3.3 ps of wire.
+   * - R30
+     - Compact die at the fast grade: the pixel broadcast from the input strip crosses the first SRAM pair to the
+       middle and east channels in one ``clk`` period of 833 ps.
+     - low
+     - No design change.
+     - Run 015: the pixel broadcast stage +241.5 ps at SS (23.8 ps of wire), the pixel pins +27.0 ps.
+   * - R31
+     - Compact die at the fast grade: the lanes' distances to the sorter and the score pins in the east strip.
+     - low
+     - No design change.
+     - Run 015: the X stage +382.7 ps (19.3 ps of wire), the score pins +214.3 ps, the sorter's S stage +64.5 ps,
+       the merge +115.5 ps and the score register +55.2 ps at SS.
+   * - R32
+     - Compact die at the fast grade: the 833 ps netlist starts at 67.3% of the compact core, 0.4 points over the
+       941 ps netlist, so the routed layout may not route clean or may pass the 76% ceiling.
+     - medium
+     - Release 3.0's floorplan rules, regions and densities; the lane strips follow the lanes' larger cells.
+     - Run 015: global route with no overflow after repair, the tightest area at 100% of what detailed routing
+       can fill, no router violation, 72.5% final.
+   * - R33
+     - Compact die at the fast grade: the shorter clock tree of the compact die (mean ``clk`` arrival 211.2 ps at
+       SS against the fast die's 228.8 ps) leaves less delay on short paths, above all into the SRAMs.
+     - medium
+     - Hold repaired at SS and FF in both modes with the same margins as on the other dies.
+     - Run 015: hold +10.6 ps at FF in both modes, ``clk`` insertion 204.4 to 215.7 ps at SS (skew 11.3 ps).

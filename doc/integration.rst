@@ -216,7 +216,7 @@ shares of the period:
    * - ``rst_n``, ``scan_*``
      - 50% of the period of their clock
 
-``make views`` (``LAYOUT=fast``, the default) writes the fast grade's views into ``build/fast/views/``: the same
+``make views LAYOUT=fast`` writes the fast grade's views into ``build/fast/views/``: the same
 files as above, with the functional models and ``knn_scorer.sdc`` at 833 ps and the shift models and
 ``knn_scorer_shift.sdc`` at 10 ns, each Liberty file at SS, TT and FF made in a session with one corner loaded.
 The models of run 012 give ``clk`` a minimum period of 803.7, 650.8 and 567.7 ps at SS, TT and FF (estimates, as
@@ -301,6 +301,27 @@ views into ``build/compact/views/``. In the models of run 014, ``clk`` has a min
 at the registers is 211.2, 157.2 and 127.0 ps for ``clk`` and 145.8, 106.8 and 85.1 ps for ``aclk``. One compact
 scorer takes 61.9 mW on the workload at TT (run 014, an estimate), and its static IR drop inside the macro is
 0.76% on VDD and 0.57% on VSS, with ideal supplies at the M9 pins.
+
+Compact die at both grades
+--------------------------
+
+Release 3.1 (``LAYOUT=compact_fast``, the default) is the compact die laid out for the fast grade's 833 ps and
+signed off at both grades, so that one compact abstract carries both: a chip places it at 1.2 GHz with ``aclk`` at
+1,666 ps and the fast grade's port budgets, or at 1.0625 GHz with ``aclk`` at 1,882 ps and the standard grade's,
+with the same revision (0x03), function and cycle behaviour. The ID register does not tell release 3.1 from
+release 3.0, since the RTL is the same. Its LEF equals release 3.0's in size, blockages and
+every pin's place, layer and direction (``make check-compact-fast-lef``, run 015), so a chip swaps release 3.0 for
+release 3.1, or one grade for the other, without a change to its floorplan or routing. The M9 and M8 supply pins
+are those of release 3.0.
+
+``make views`` writes release 3.1's views into ``build/compact_fast/views/``, with the functional models and
+``knn_scorer.sdc`` at 833 ps. A chip at the standard grade reads the same models under its own clocks: in the
+models of run 015, ``clk`` has a minimum period of 781.2, 621.5 and 541.4 ps at SS, TT and FF, and ``aclk``
+703.0, 476.3 and 350.1 ps (estimates, as above), under both grades' periods at every corner. The mean clock
+arrival at the registers is 211.5, 156.6 and 125.9 ps for ``clk`` and 152.8, 111.5 and 88.3 ps for ``aclk``. One
+scorer takes 70.2 mW on the workload at TT at 1.2 GHz and 62.2 mW at 1.0625 GHz (run 015, estimates), and its
+static IR drop inside the macro is 0.86% on VDD and 0.64% on VSS at 1.2 GHz, and 0.76% and 0.57% at 1.0625 GHz,
+with ideal supplies at the M9 pins.
 
 Power and IR drop
 -----------------

@@ -622,6 +622,9 @@ The fast grade's synthesis of the release 1.2 RTL at 833 ps gives 18,730 cells a
 The compact derivative synthesizes the same RTL at 941 ps: 18,097 cells by sign-off's count, with 6.1% SLVT,
 24.9% LVT and 69.0% RVT cells, and 2.5% SLVT after the layout.
 
+The compact die at both grades (release 3.1) takes the fast grade's netlist, 18,722 cells by sign-off's count,
+with 6.6% SLVT after the layout.
+
 Power
 -----
 
@@ -642,4 +645,4 @@ are still built, are recovered by taking the patches out in reverse, and checked
 ``eco/flagged/base_sources.sha256``. The fast grade changes no RTL. Release 2.1 changes the bench alone: it judges
 the score outputs from edge l+1 of the power-up reset (review row R20), and its correction,
 ``eco/bench_power_up.patch``, is taken out first when release 1.1's sources are recovered. The compact derivative
-of release 3.0 changes no RTL.
+of release 3.0 and the compact die at both grades of release 3.1 change no RTL.
