@@ -86,7 +86,7 @@ endif
 export GRADE_SETTINGS
 EARLY_CONFIG := $(if $(filter fast compact compact_fast,$(LAYOUT)),$(SIGNOFF_CONFIG),signoff/knn_scorer.toml)
 
-.PHONY: all base-sources model cases bench bench-starts signoff own-checks signoff-function signoff-early ci clean
+.PHONY: all base-sources model cases bench bench-starts mutant-benches signoff own-checks signoff-function signoff-early ci clean
 all: synth
 
 include tools/tools.mk
@@ -134,6 +134,16 @@ BENCH_STARTS ?= 64
 bench-starts:
 	scripts/bench_starts.sh $(BUILD)/bench_starts $(BENCH_DESIGN) $(BENCH_STARTS) workload
 
+# DIRECTED BENCHES AGAINST THE LISTED MUTANTS
+
+# Each patch of tests/mutants/ that names a bench is applied to a copy of rtl/ and must fail that bench, which
+# must pass on rtl/. mutant-bench-NAME runs one patch.
+mutant-benches:
+	scripts/mutant_benches.sh $(BUILD)/mutant_benches $(BENCH_DESIGN)
+
+mutant-bench-%:
+	scripts/mutant_benches.sh $(BUILD)/mutant_bench/$* $(BENCH_DESIGN) $*
+
 # SIGN-OFF
 
 # The whole sign-off, from a layout rebuilt as far as its inputs changed, then the project's own checks of what the
@@ -172,7 +182,7 @@ signoff-early: $(PNR_DIR)/4_place.odb
 
 # Each step runs even when one before it failed, and the last line counts them. A step named target@layout makes the
 # target for that layout.
-CI_STEPS := model bench-starts signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
+CI_STEPS := model bench-starts mutant-benches signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
   check-floorplan-damaged check-spares-placed place@fast signoff-early@fast check-floorplan@fast \
   check-floorplan-damaged@fast check-spares-placed@fast place@compact signoff-early@compact check-floorplan@compact \
   check-floorplan-damaged@compact check-spares-placed@compact

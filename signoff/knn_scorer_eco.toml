@@ -43,6 +43,34 @@ sdc = ["constraints/knn_scorer_func.sdc"]
 name = "shift"
 sdc = ["constraints/knn_scorer_shift.sdc"]
 
+# DIRECTED BENCHES
+
+# STATUS.FLAGGED across register-port resets that drop a STATUS response, with and without a flagged score.
+[[extra_bench]]
+top = "knn_flagged_reset_tb"
+files = ["tests/knn_flagged_reset_tb.sv"]
+plusargs = ["+test=flagged_reset"]
+
+# SEGMENT byte strobes and the edge at which a SEGMENT write applies, on every segment and byte lane;
+# STATUS.SCORES through 8,192 scores; the merge's first group of a pixel that follows a nearer one.
+[[extra_bench]]
+top = "knn_config_paths_tb"
+files = ["tests/knn_config_paths_tb.sv"]
+plusargs = ["+test=config_paths"]
+
+# The sorter's ranks: pixels that put the eight lanes of a group in random orders, for every k.
+[[extra_bench]]
+top = "knn_sorter_ranks_tb"
+files = ["tests/knn_sorter_ranks_tb.sv"]
+plusargs = ["+test=sorter_ranks"]
+
+# The SRAM cycles of window accesses and pixels, and the datapath clock gates, read at the SRAMs' and the gate
+# cells' pins inside the design.
+[[extra_bench]]
+top = "knn_sram_gates_tb"
+files = ["tests/knn_sram_gates_tb.sv"]
+plusargs = ["+test=window_sram", "+test=clock_gates"]
+
 # MACROS
 
 [[macro]]

@@ -40,6 +40,13 @@ top = "knn_sorter_ranks_tb"
 files = ["tests/knn_sorter_ranks_tb.sv"]
 plusargs = ["+test=sorter_ranks"]
 
+# The SRAM cycles of window accesses and pixels, and the datapath clock gates, read at the SRAMs' and the gate
+# cells' pins inside the design.
+[[extra_bench]]
+top = "knn_sram_gates_tb"
+files = ["tests/knn_sram_gates_tb.sv"]
+plusargs = ["+test=window_sram", "+test=clock_gates"]
+
 # MACROS
 
 [[macro]]
