@@ -5,7 +5,7 @@
 PYTHON ?= python3
 BUILD  := build
 
-# LAYOUT selects the layout that sign-off and the own checks judge:
+# LAYOUT selects the layout that sign-off and the project's checks judge:
 #   fast    releases 2.0 and 2.1, the fast grade: the RTL of rtl/ laid out for 833 ps on the outline and pins of
 #           release 1.2
 #   eco     release 1.2, the metal-only FLAGGED fix on the base layers of release 1.1 (build/eco)
@@ -146,9 +146,9 @@ mutant-bench-%:
 
 # SIGN-OFF
 
-# The whole sign-off, from a layout rebuilt as far as its inputs changed, then the project's own checks of what the
+# The whole sign-off, from a layout rebuilt as far as its inputs changed, then the project's checks of what the
 # sign-off command does not measure. Both run to the end; either failing fails the target.
-# Each own check is followed by its test on damaged inputs, which must fail it.
+# Each of the project's checks is followed by its test on damaged inputs, which must fail it.
 OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-reset-x check-spares views \
   check-floorplan-damaged check-place-damaged check-layout-damaged check-scan-damaged check-reset-x-damaged \
   check-spares-damaged check-views-damaged check-reports-damaged $(if $(filter eco,$(LAYOUT)),eq-eco eq-eco-synth check-eco-lef) \
@@ -168,7 +168,7 @@ own-checks:
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "project checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The bench, coverage and mutants on the RTL, and the constraints and taps on the placed layout

@@ -56,7 +56,7 @@ $(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.stamp
 $(ECO_DIR)/1_edit.v $(ECO_DIR)/1_edit.def $(ECO_DIR)/touched_nets.txt: $(ECO_DIR)/1_edit.odb
 
 # No wire is drawn before the equivalence check of the changed netlist with the RTL of release 1.2 has run. Its
-# verdict is held by the own check eq-eco.
+# verdict is held by make eq-eco.
 $(ECO_DIR)/2_route.stamp: $(ECO_DIR)/1_edit.stamp FORCE
 	@$(STAMP) $@ "$(PNR_VERSION)" $< design.json $(ECO_RTL_FILES) flow/settings.tcl flow/metal_eco_route.tcl \
 	  scripts/metal_eco_splice.py

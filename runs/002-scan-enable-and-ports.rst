@@ -54,7 +54,7 @@ The flow's own figures stay within 3 ps of sign-off's on setup and within 1 ps o
 in the input stage's group counter (u_input.group[2], +20.3 ps). Hold repair added 660 buffers over the clock tree,
 global route and ECO stages, most of them in front of the SRAM data pins.
 
-The own checks on this layout:
+The project's checks on this layout:
 
 .. list-table::
    :header-rows: 1

@@ -36,5 +36,5 @@ synthesis keeps them under their own names and the checker pairs them.
      - 102.1 ps
      - 101.9 ps
 
-The clock check then failed: the clk tree's skew at SS was 33.5 ps against the own clock check's limit of 30 ps (insertion 192.1 to
+The clock check then failed: the clk tree's skew at SS was 33.5 ps against the 30 ps limit of the project's clock check (insertion 192.1 to
 225.6 ps). Run 005 answers it.

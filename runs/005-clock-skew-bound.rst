@@ -1,7 +1,7 @@
 005: clock skew bound
 =====================
 
-Run 004's clk tree spread its registers' arrivals over 33.5 ps at SS, against the 30 ps limit of the own clock check.
+Run 004's clk tree spread its registers' arrivals over 33.5 ps at SS, against the 30 ps limit of the project's clock check.
 The tree builder's own bound was 25 ps, and repair and routing widened the result by some 10 ps. The
 bound was set to 15 ps and the layout rerun from the clock tree.
 

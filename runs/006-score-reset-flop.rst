@@ -42,7 +42,7 @@ before. The interface and the bench's reset model say so, and the bench's 12 run
      - 3,278 um2, 57.3%
      - 3,307 um2, 57.5%
 
-The whole sign-off passed on this layout (28 checks, setup +39.1 ps, hold +10.2 ps). Two own checks failed: the
-clk tree's skew at SS was 33.7 ps against the own clock check's limit of 30 ps, and the four-state reset check still held
+The whole sign-off passed on this layout (28 checks, setup +39.1 ps, hold +10.2 ps). Two of the project's checks failed: the
+clk tree's skew at SS was 33.7 ps against the 30 ps limit of the project's clock check, and the four-state reset check still held
 ``score_valid`` to the old rule, known from the first sampled edge, and found it unknown there for one sample.
 Run 007 answers both.

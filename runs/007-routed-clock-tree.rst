@@ -16,7 +16,7 @@ The tool's own figures for the repair, which count the SRAM clock pins and the g
 .. list-table::
    :header-rows: 1
 
-   * - Figure (the own clock check, registers only)
+   * - Figure (the project's clock check, registers only)
      - Run 006
      - Run 007
    * - clk skew at SS / TT / FF

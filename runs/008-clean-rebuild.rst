@@ -5,7 +5,7 @@ The locked limits changed at RTL freeze: the ``cells`` bound is now 36,000 and a
 16,300 and 17,400 um\ :sup:`2`. They were copied unchanged (commit c6dade5) and ``make signoff`` ran from an empty
 ``build/``, with the flow's pinned thread counts (4 for synthesis and placement, 8 from the clock tree on, 8 jobs
 for the sign-off command). The target took 19 min 22 s: synthesis and the layout to GDS about 3 min, the sign-off
-11 min 30 s, the own checks the rest.
+11 min 30 s, the project's checks the rest.
 
 The rebuild repeats run 007 exactly. The synthesized netlist and the placed DEF are byte for byte those of run 007,
 every stage's timing line in the flow's logs is the same, and the record check finds all 20 recorded figures equal
@@ -45,13 +45,13 @@ The goal items read ``die_area_um2/min: 16862 (at least 16300)`` and ``die_area_
    * - Power on the workload / IR drop
      - 61.8 mW / 0.64%
      - 61.8 mW / 0.64%
-   * - clk skew at SS / TT / FF (own check)
+   * - clk skew at SS / TT / FF (project's check)
      - 27.5 / 19.2 / 17.5 ps
      - 27.5 / 19.2 / 17.5 ps
    * - Stage spread (routed)
      - 104.8 ps
      - 104.8 ps
-   * - Own checks
+   * - Project checks
      - 12 of 12
      - 12 of 12
 

@@ -4,7 +4,7 @@
 Run 008 showed that the flow repeats itself for one netlist, but the clk skew at the registers had moved from
 20.5 ps (run 005) to 33.7 ps (run 006) on netlists one flop apart. Each register's clock arrival was traced at SS
 through the clock tree stage of run 007, saving the database after each step, and through routing and the ECO.
-Arrivals are the midpoint of early and late, as in the own clock check.
+Arrivals are the midpoint of early and late, as in the project's clock check.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ one more sink (3,012 sinks). The nearest-leaf search is gone. No setting changed
 
 The same netlist was taken through the clock tree, routing and ECO stages on the committed placement and on three
 placements drawn with other placement seeds (scratch runs, not part of the flow), with the old and the new clock
-tree stage. Figures are from the own clock check (``make check-layout-timing``) and the flow's timing on extracted
+tree stage. Figures are from the project's clock check (``make check-layout-timing``) and the flow's timing on extracted
 wires.
 
 .. list-table::
@@ -118,7 +118,7 @@ Clean rebuild and sign-off
 --------------------------
 
 ``make signoff`` ran from an empty ``build/`` at commit ba5dbc3, with the pinned thread counts, in 21 min 1 s. It
-rebuilt every stage, passed the whole sign-off and then the own checks, 13 of 13. Its sign-off, in excerpt::
+rebuilt every stage, passed the whole sign-off and then the project's checks, 13 of 13. Its sign-off, in excerpt::
 
     PASS  size         2 of 2 items passed, 41 s
     PASS  equiv        6 of 6 items passed, 126 s
@@ -152,7 +152,7 @@ bars on the same layout, which compare against them (below).
    * - Shift setup at SS
      - +4.40 ns
      - +4.40 ns
-   * - clk skew at SS / TT / FF (own check)
+   * - clk skew at SS / TT / FF (project's check)
      - 27.5 / 19.2 / 17.5 ps
      - 10.9 / 8.4 / 8.8 ps
    * - clk mean insertion at SS
@@ -189,8 +189,8 @@ Clock skew on the clean rebuild
 -------------------------------
 
 The clean rebuild repeats the figures of the trial run on the committed placement to the tenth of a picosecond
-(clk skew 10.9 / 8.4 / 8.8 ps at SS / TT / FF, aclk 9.7 / 8.3 / 8.9 ps), and the own clock check passes at every
-corner. The own clock check's lines::
+(clk skew 10.9 / 8.4 / 8.8 ps at SS / TT / FF, aclk 9.7 / 8.3 / 8.9 ps), and the project's clock check passes at every
+corner. The project's clock check's lines::
 
     PASS clocks.clk.SS: 3004 registers, insertion 203.6 to 214.5 ps (mean 210.3), skew 10.9 ps (limit 30), clock slew up to 42.7 ps, SRAMs 204.4 to 213.2 ps
     PASS clocks.aclk.SS: 948 registers, insertion 126.9 to 136.7 ps (mean 131.7), skew 9.7 ps (limit 30), clock slew up to 37.3 ps
@@ -306,5 +306,5 @@ Not run or not judged
 
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge: nothing is frozen for an ECO, no view is
 committed, the block has no hardened partition, and the project lists no fault of its own. The kit has no antenna
-rules. The seed placements of the trial runs were not signed off; only the own clock, layout and scan checks ran on
-them. The views and the three reports were made by ``make views`` within the own checks of the clean rebuild.
+rules. The seed placements of the trial runs were not signed off; only the project's clock, layout and scan checks ran on
+them. The views and the three reports were made by ``make views`` within the project's checks of the clean rebuild.

@@ -155,7 +155,7 @@ Clean rebuild and sign-off
 --------------------------
 
 ``make signoff`` ran from an empty ``build/`` at commit 1bd5678 in 18 min 14 s. It rebuilt every stage, passed the
-whole sign-off and then the own checks, 15 of 15, the spare check and its damaged-input test among them. Its
+whole sign-off and then the project's checks, 15 of 15, the spare check and its damaged-input test among them. Its
 ``final.def`` is byte for byte the one of the trial run that the figures above and ``runs/signoff.csv`` came from.
 Its sign-off, in excerpt::
 
@@ -212,10 +212,10 @@ Against run 009:
    * - Shift setup at SS, sign-off
      - +4.40 ns
      - +4.19 ns (now with ``scan_en`` and the capture paths)
-   * - Worst setup path, the own margins report (flow's SPEF)
+   * - Worst setup path, the project's margins report (flow's SPEF)
      - +37.2 ps
      - +28.5 ps, L2 of lane 5
-   * - clk skew at SS / TT / FF (own check)
+   * - clk skew at SS / TT / FF (project's check)
      - 10.9 / 8.4 / 8.8 ps
      - 14.6 / 10.0 / 8.3 ps
    * - Port register skew (sign-off clocks)
@@ -244,7 +244,7 @@ Against run 009:
      - 21 / 2.1%
 
 Sign-off reads the worst setup at +34.3 ps on a path from the input stage's window data into the register port's
-read data (``clk`` to ``aclk``), while the own margins report, on the flow's own extraction, reads +28.5 ps on lane 5's
+read data (``clk`` to ``aclk``), while the project's margins report, on the flow's own extraction, reads +28.5 ps on lane 5's
 L2 stage. In run 009 the two agreed within 0.1 ps. The stage table at placement reads 160 ps of spread, against
 73.7 ps once routed: it is taken before the clock tree and repair, and no limit applies there.
 
@@ -252,7 +252,7 @@ Not run or not judged
 ---------------------
 
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, and the kit has no antenna rules. The seed
-placements were not signed off; only the own clock check and the flow's timing ran on them. No fix has yet been made
+placements were not signed off; only the project's clock check and the flow's timing ran on them. No fix has yet been made
 with the spares or the revision cells, so that a metal-only change on these base layers routes clean is not shown
 here. The 4-lane build was synthesized for the size table and not laid out.
 

@@ -258,9 +258,9 @@ Sign-off
 --------
 
 ``make signoff`` from an empty ``build/`` at commit 382a7c0 is run 012: synthesis and layout in 4 minutes, then
-sign-off and the own checks, 56 minutes in all beside other sign-off runs. The fast layout came out with the same
+sign-off and the project's checks, 56 minutes in all beside other sign-off runs. The fast layout came out with the same
 final DEF (``65baa910...``) in all three builds made with the final flow, two of them from an empty ``build/``.
-Sign-off passed every check but ``gatesim``, which is open, and the own checks passed 17 of 17, with
+Sign-off passed every check but ``gatesim``, which is open, and the project's checks passed 17 of 17, with
 ``check-fast-lef`` rebuilding release 1.2 to both digests::
 
     PASS  slack        36 of 36 items passed

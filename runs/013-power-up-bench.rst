@@ -190,9 +190,9 @@ in 13 minutes, and ``make signoff LAYOUT=eco`` then went on to the sign-off in t
     PASS  gatesim      24 of 24 items passed
     SIGNOFF PASS knn_scorer-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The own checks of ``LAYOUT=eco`` passed 17 of 18: ``eq-eco``, the equivalence of the fix's edited netlist with
+The project's checks of ``LAYOUT=eco`` passed 17 of 18: ``eq-eco``, the equivalence of the fix's edited netlist with
 the release 1.2 RTL, ends with no answer (exit 2) as in run 011, and stays listed in ``signoff/pending``, so
-``make signoff LAYOUT=eco`` exits with an error for that own check alone. ``eq-eco-synth`` and ``check-eco-lef``
+``make signoff LAYOUT=eco`` exits with an error for that check alone. ``eq-eco-synth`` and ``check-eco-lef``
 passed.
 
 Not run

@@ -168,7 +168,7 @@ The figures in ``runs/signoff.csv`` are those of the first compact sign-off (``-
 the sources of commit 93ff755 before the routed utilization ceiling joined the compact settings. That layout had
 the same final DEF, and this run's ``record`` check found every figure within 2%.
 
-The own checks then passed 17 of 17 (37 minutes for the whole target). On the compact outline they read:
+The project's checks then passed 17 of 17 (37 minutes for the whole target). On the compact outline they read:
 
 ::
 

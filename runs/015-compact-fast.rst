@@ -128,7 +128,7 @@ Sign-off
 
 ``make signoff LAYOUT=compact_fast`` from an empty ``build/`` at commit 57f4644 (a clean clone) rebuilt
 synthesis at 833 ps and the layout to the final DEF ``63e0dc1a...``, the same as the trial layout's, ran the
-whole sign-off with ``signoff/knn_scorer_compact_fast.toml`` and then the own checks, 45 minutes in all:
+whole sign-off with ``signoff/knn_scorer_compact_fast.toml`` and then the project's checks, 45 minutes in all:
 
 ::
 
@@ -148,7 +148,7 @@ whole sign-off with ``signoff/knn_scorer_compact_fast.toml`` and then the own ch
     PASS  record       23 of 23 items passed
     SIGNOFF PASS knn_scorer_compact_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The own checks passed 18 of 18. On this die they read:
+The project's checks passed 18 of 18. On this die they read:
 
 ::
 
@@ -229,7 +229,7 @@ All from sign-off, against the fast die (run 013) and the compact die at 941 ps 
      - 0.86 / 0.76%
      - 0.73 / 0.65%
      - not run / 0.76%
-   * - SLVT share (own check)
+   * - SLVT share (project's check)
      - 6.6%
      - 6.9%
      - 2.5%

@@ -59,7 +59,7 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 3,278 um2, 57.3%
    * - `006-score-reset-flop <006-score-reset-flop.rst>`_
-     - GDS, sign-off (own clock check failed)
+     - GDS, sign-off (project clock check failed)
      - +34.6
      - 0
      - +10.4
@@ -75,7 +75,7 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 3,283 um2, 57.3%
    * - `008-clean-rebuild <008-clean-rebuild.rst>`_
-     - GDS, sign-off, own checks
+     - GDS, sign-off, project checks
      - +30.4
      - 0
      - +10.3
@@ -83,7 +83,7 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 3,283 um2, 57.3%
    * - `009-sram-clock-sinks <009-sram-clock-sinks.rst>`_
-     - GDS, sign-off, release, own checks
+     - GDS, sign-off, release, project checks
      - +37.2
      - 0
      - +11.5
@@ -91,7 +91,7 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 3,247 um2, 57.1%
    * - `010-spares-revision-scan-enable <010-spares-revision-scan-enable.rst>`_
-     - GDS, sign-off, release, own checks
+     - GDS, sign-off, release, project checks
      - +28.5
      - 0
      - +12.9
@@ -99,7 +99,7 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 3,341 um2, 57.7%
    * - `011-flagged-metal-eco <011-flagged-metal-eco.rst>`_
-     - metal-only ECO, GDS, sign-off, release, own checks
+     - metal-only ECO, GDS, sign-off, release, project checks
      - +34.3
      - 0
      - +12.8
@@ -107,7 +107,7 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 3,341 um2, 57.7%
    * - `012-fast-grade <012-fast-grade.rst>`_
-     - GDS, sign-off of both grades (open: gatesim), own checks
+     - GDS, sign-off of both grades (open: gatesim), project checks
      - +25.4
      - 0
      - +10.2
@@ -115,7 +115,7 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 3,366 um2, 57.8%
    * - `013-power-up-bench <013-power-up-bench.rst>`_
-     - GDS, sign-off of both grades and of release 1.2, own checks
+     - GDS, sign-off of both grades and of release 1.2, project checks
      - +25.4
      - 0
      - +10.2
@@ -123,7 +123,7 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 3,366 um2, 57.8%
    * - `014-compact-outline <014-compact-outline.rst>`_
-     - GDS, sign-off, own checks
+     - GDS, sign-off, project checks
      - +26.0
      - 0
      - +12.7
@@ -131,7 +131,7 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 3,302 um2, 72.2%
    * - `015-compact-fast <015-compact-fast.rst>`_
-     - GDS, sign-off of both grades, own checks
+     - GDS, sign-off of both grades, project checks
      - +27.6
      - 0
      - +10.6
@@ -144,7 +144,7 @@ and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because
 whole sign-off passed on runs 005 to 010. Run 008 rebuilt run 007 from an empty build folder and repeated it
 exactly. Run 009, rebuilt the same way, is release 1.0. Run 010 is release 1.1, with spare cells, the revision in
 tie cells and ``scan_en`` timed in shift mode, and runs/signoff.csv holds its figures. Its setup and hold here come
-from the own margins report on the flow's extraction; sign-off read +34.3 ps and +12.8 ps. Run 011 is release 1.2: the
+from the project's margins report on the flow's extraction; sign-off read +34.3 ps and +12.8 ps. Run 011 is release 1.2: the
 fix of ``STATUS.FLAGGED`` in metal and vias on run 010's base layers, which the flow rebuilt byte for byte. Its
 figures come from OpenROAD's extraction, which agrees with sign-off's to 0.1 ps on its worst paths, and the global
 route of the fix's touched nets ended with no overflow. Run 012 is release 2.0, the fast grade: release 1.2's RTL laid out at

@@ -47,7 +47,7 @@ with the final DEF `63e0dc1a...`. The first layout of the plan closed, so no oth
 
 - `make signoff LAYOUT=compact_fast` (`signoff/knn_scorer_compact_fast.toml`, level `knn_scorer_compact_fast`, the
   fast grade's limits on the compact outline): SIGNOFF PASS (30 passed, record 23 of 23), and
-  the own checks passed 18 of 18 (45 minutes in all)
+  the project's checks passed 18 of 18 (45 minutes in all)
 - `signoff run signoff/knn_scorer_compact_fast.toml --release` on that layout: SIGNOFF PASS (30 passed)
 - The same die against the standard grade's compact limits and constraints
   (`signoff/knn_scorer_compact_fast_standard.toml`, `knn_scorer_compact-fast`): SIGNOFF PASS (29 passed), and with
@@ -74,7 +74,7 @@ The worst setup path at both periods is `pix_valid` into the input stage, a port
 the period outside the macro. The compact die at 941 ps (release 3.0) reads less setup slack at 941 ps than
 release 3.1 because its netlist was synthesized for 941 ps.
 
-`LAYOUT` chooses what `make signoff` and the own checks judge. `compact_fast` is the default: it is the scorer a
+`LAYOUT` chooses what `make signoff` and the project's checks judge. `compact_fast` is the default: it is the scorer a
 chip takes, because it signs off at both grades on the smaller die, 20% less area than the fast die for each
 scorer, with the same abstract as release 3.0 pin for pin (`make check-compact-fast-lef`), so a chip that planned
 release 3.0 takes it without a change. The layouts of the releases:
@@ -203,7 +203,7 @@ limits hold for each compact die, with the compact outline.
 | Planted faults | each caught | 2 of 2: the power-up fault fails `make bench-starts` and `gatesim` | | 2 of 2 | 2 of 2 (fast grade's configuration) | sign-off faults |
 | Cells | at most 36,000 | 18,722 synthesized | the same | 18,097 synthesized | 18,722 synthesized | sign-off size |
 
-## Own checks
+## Project checks
 
 `make own-checks` runs the checks that the sign-off command does not make, each with a test on damaged inputs that
 must fail it. With `LAYOUT=fast` they judge the fast grade's layout and add the stage timing and the comparison of
@@ -239,7 +239,7 @@ Verilator and Python 3. The ASAP7 platform is read where it is installed (`$FLOW
 | `make bench-starts` | The bench's workload run on the RTL from all ones and 64 random power-up states (`BENCH_STARTS=`) |
 | `make eq-mutants` | Sequential equivalence proofs of the mutants in `tests/mutants/` against `rtl/`, about an hour each |
 | `make finish` | Synthesis and the layout to GDS, each stage redone only when its inputs' content changed |
-| `make signoff` | The layout as far as needed, the whole sign-off, then the own checks; by default release 3.1 at the fast grade (`signoff run signoff/knn_scorer_compact_fast_standard.toml` judges the same die at the standard grade); `LAYOUT=fast` signs off release 2.1, `LAYOUT=compact` release 3.0, `LAYOUT=eco` release 1.2 and `LAYOUT=base` release 1.1 |
+| `make signoff` | The layout as far as needed, the whole sign-off, then the project's checks; by default release 3.1 at the fast grade (`signoff run signoff/knn_scorer_compact_fast_standard.toml` judges the same die at the standard grade); `LAYOUT=fast` signs off release 2.1, `LAYOUT=compact` release 3.0, `LAYOUT=eco` release 1.2 and `LAYOUT=base` release 1.1 |
 | `make views` | The hand-off views in `build/compact_fast/views/` (`build/fast/views/` for release 2.1, `build/compact/views/` for release 3.0, `build/views/` for release 1.2): LEF, SS/TT/FF Liberty and SDC of each mode, netlist, SPEF, GDS, and the per-stage slack, flop fanout and margin reports |
 | `make stage-timing` | The stage table and the unit of every cell; `STAGE_SDC=` times the layout at another period |
 | `make eco LAYOUT=eco` | Release 1.2: the base layers of release 1.1 and the metal-only fix, through its GDS in `build/eco/` |
