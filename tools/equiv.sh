@@ -65,7 +65,8 @@ cp -r "$stages" "$work/in/stages"
 # JOB
 
 # EQ_MODE, EQ_RESET and EQ_RESET_CYCLES, where set, give the claim a mode and a reset held for that many cycles
-# (the mutant proofs: both designs after the power-up reset). Unset, the job is the one of every other proof.
+# (the mutant proofs: both designs after the power-up reset). EQ_CONSTANTS replaces the inputs held (scan_en low),
+# and EQ_BUDGET_S the budget of 3,600 s. Unset, the job is the one of every other proof.
 
 quoted_libs=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
@@ -80,10 +81,10 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'aclk']
 control_rule: off
-constants: {scan_en: 0}
+constants: ${EQ_CONSTANTS:-{scan_en: 0\}}
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 3600
+budget_wall_s: ${EQ_BUDGET_S:-3600}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
