@@ -182,6 +182,14 @@ references. Reference r of segment s lives in SRAM r mod 8 at word {s, r div 8}.
 platform's simulation model ORs each write into the old word, so ``knn_sram`` is simulated with the project's own model
 (``models/fakeram_256x64.sv``), which writes the word as given.
 
+The SRAM cycles follow a fixed schedule. A pixel of segment s accepted at edge a enables all eight SRAMs in the
+cycles after edges a+1 to a+8, group g reading word {s, g}. A window access with handshake edge H enables its own
+SRAM alone, for one read of its word, in the cycle after edge H+2. When a pixel accepted at edge H+1 or earlier is
+still reading then, the window read takes the cycle right after that pixel's last read, the one after edge a+9. A
+window write enables the same SRAM once more, with the write enable, two cycles after the read and at the same
+word. No other cycle enables an SRAM, and the address pins hold their value in every cycle in which all eight are
+disabled, so an idle SRAM sees no input toggle but its clock.
+
 Register port and window
 ------------------------
 
@@ -298,6 +306,13 @@ chains by location. No flop has an asynchronous reset.
 Clock gates (``knn_clock_gate``, test enable on ``scan_en``) gate each lane's pipeline registers by stage valid, the
 lane pixel copies by their load, the sorter, merge and score registers by stage valid, and each group of register
 port flops by its write enable.
+
+The datapath's gates are enabled only while a group of a pixel is at their stage. Between a pixel's acceptance edge
+and the edge before its score, each lane's L1, L2 and L3 gates, the sorter's two and the merge's are enabled for
+``GROUPS`` cycles, and each lane's pixel copy, the threshold lookup and the pixel settings for one. While no pixel
+is in flight, and from edge l+3 of a core reset until the next pixel is accepted, all of them are disabled, so the
+clock below them is still. The score register's gate is enabled during the core reset too, and the input
+register's while ``pix_ready`` is high.
 
 Floorplan
 ---------
