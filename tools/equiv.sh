@@ -66,7 +66,8 @@ cp -r "$stages" "$work/in/stages"
 
 # EQ_MODE, EQ_RESET and EQ_RESET_CYCLES, where set, give the claim a mode and a reset held for that many cycles
 # (the mutant proofs: both designs after the power-up reset). EQ_CONSTANTS replaces the inputs held (scan_en low),
-# and EQ_BUDGET_S the budget of 3,600 s. Unset, the job is the one of every other proof.
+# EQ_BUDGET_S the budget of 3,600 s, and EQ_UNSET_REGISTERS what registers that no reset sets may power up as.
+# Unset, the job is the one of every other proof.
 
 quoted_libs=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
@@ -90,6 +91,9 @@ log_file: 'eqcheck.log'
 EOF
 if [ -n "${EQ_RESET:-}" ]; then
   printf 'reset: %s\nreset_cycles: %s\n' "$EQ_RESET" "${EQ_RESET_CYCLES:-8}" >> "$work/job.yaml"
+fi
+if [ -n "${EQ_UNSET_REGISTERS:-}" ]; then
+  printf 'unset_registers: %s\n' "$EQ_UNSET_REGISTERS" >> "$work/job.yaml"
 fi
 
 cd "$work"
