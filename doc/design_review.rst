@@ -289,3 +289,43 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - medium
      - Hold repaired at SS and FF in both modes with the same margins as on the other dies.
      - Run 015: hold +10.6 ps at FF in both modes, ``clk`` insertion 204.4 to 215.7 ps at SS (skew 11.3 ps).
+   * - R34
+     - The SRAM cycles of a window access were judged by no bench. Sign-off's mutants that repeat them while the
+       request stands (``window_waiting`` held, ``window_idle`` blind to the busy steps or to ``window_done``) or
+       that leave one idle cycle between a pixel's last read and a waiting window read (``window_waiting``
+       inverted in ``window_waiting & issuing``, or that term dropped) survived the draws with seeds 5, 6, 10 and
+       11, because the window response stays within the interface's bound.
+     - low
+     - No design change. The specification (Memories) states the SRAM schedule of pixels and window accesses. A
+       directed bench, ``tests/knn_sram_gates_tb.sv`` (``+test=window_sram``), compares every SRAM's enable, write
+       enable and address with it in every cycle, for 224 window accesses, idle and behind pixels at all eight
+       phases of a pixel's reads.
+     - ``make mutant-benches``: the bench fails each of the five mutants, applied from ``tests/mutants/``, and
+       passes ``rtl/``. The draws with seeds 5, 6, 10 and 11 catch them (run 016).
+   * - R35
+     - The SRAM address may change while every SRAM is disabled, so that idle SRAMs see their inputs toggle.
+       Sign-off's mutant that loads the window word into the address whenever no pixel issues survived the draw
+       with seed 11.
+     - low
+     - No design change. The specification (Memories) states that the address pins hold while all SRAMs are
+       disabled, and the window bench checks it in every cycle.
+     - ``make mutant-benches`` and the draw with seed 11 (run 016).
+   * - R36
+     - The datapath's clock gates were judged by no bench. With ``issue_valid`` held at 1, the lanes', sorter's and
+       merge's gates open in every cycle between pixels, and with the sorter's ``candidate_valid`` set through the
+       core reset, the sorter's output gate opens during the reset and the merge's after it. No output changes,
+       only the clock power, and the mutants survived the draws with seeds 9, 10 and 11.
+     - low
+     - No design change. The specification (Test and clock gating) states when each datapath gate is enabled.
+       ``tests/knn_sram_gates_tb.sv`` (``+test=clock_gates``) counts each gate's enabled cycles per pixel and
+       requires every gate disabled while no pixel is in flight, across 40 core resets of 1 to 9 cycles in a
+       pixel stream.
+     - ``make mutant-benches`` and the draws with seeds 9, 10 and 11 (run 016).
+   * - R37
+     - Sign-off's mutant that takes the core reset off ``stage_first`` survives every draw. The first flags of
+       the pixels dropped by the reset then shift out during the reset and up to three cycles after it, while
+       their valid flags are clear, and the sorter and the merge read a first flag only beside its valid flag.
+       No pin, SRAM cycle or clock gate changes.
+     - low
+     - No design change and no bench, since no rule at the block's, the SRAMs' or the gates' pins is broken.
+     - Listed. The equivalence checker tried again with a budget of two hours (run 016).
