@@ -329,3 +329,11 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - low
      - No design change and no bench, since no rule at the block's, the SRAMs' or the gates' pins is broken.
      - Listed. The equivalence checker tried again with a budget of two hours (run 016).
+   * - R38
+     - The SRAM schedule is judged only in runs without a reset, and the gates of the input stage, the window
+       data, the score register and the register port are outside the clock-gate rule, so a mutant that acts
+       only there, or only on an SRAM cycle cut by a core reset, would pass the directed bench.
+     - low
+     - No change. The locked bench's ``test=core_reset`` and ``test=axi_reset`` judge the scores and window
+       responses around resets.
+     - Listed (run 016).

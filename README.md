@@ -65,7 +65,7 @@ Each release's figures, pictures and checks are in [doc/releases.rst](doc/releas
 ## Open
 
 - One mutant of sign-off's draws survives: `stage_first`'s core reset removed (seeds 5 and 9). It changes no pin,
-  SRAM cycle or clock-gate enable, and is not proved equivalent ([runs/016](runs/016-mutant-survivors.rst), R37).
+  SRAM cycle or gate enable and is not proved equivalent ([runs/016](runs/016-mutant-survivors.rst), review R37).
 - No draw has put a `knn_flagged` mutant among the control mutants (seeds 4 to 13); each that fell among all
   modules was caught ([runs/016](runs/016-mutant-survivors.rst)).
 - The equivalence checker gives no answer on release 1.2's edited netlist (`signoff/pending`, row `eq-eco`).
