@@ -69,7 +69,10 @@ constraint or flow changed. Run 016 gives each survivor's answer, the draws and 
 ``make signoff`` from an empty ``build/`` at commit f964d1d gave SIGNOFF PASS (30 passed) and the project's
 checks 18 of 18, ``--release`` SIGNOFF PASS (30 passed), and ``signoff/knn_scorer_compact_fast_standard.toml``
 SIGNOFF PASS (29 passed) with and without ``--release``. The figures of ``runs/signoff.csv`` for both levels hold
-(record 23 of 23).
+(record 23 of 23 and 22 of 22). In the same clean clone, ``make finish LAYOUT=fast`` rebuilt the fast die to
+``65baa910...``, ``make eco-synth eco LAYOUT=eco`` release 1.1's base layers to ``d2e78f44...`` and release 1.2's
+final DEF to ``188be2c6...``, and the project's checks rebuilt release 3.0's die to ``f1f0ed6e...``, all as
+released.
 
 Layouts
 -------

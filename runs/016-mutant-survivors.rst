@@ -227,6 +227,12 @@ At a release the extra benches do not count: the sign-off's own draw is then jud
 it still caught every mutant drawn. The figures of ``runs/signoff.csv`` were not written again, since the layout and
 its figures are release 3.1's, and the record checks passed against them.
 
+In the same clean clone, ``make finish LAYOUT=fast`` rebuilt the fast die to ``65baa910...`` (245 s), ``make
+eco-synth eco LAYOUT=eco`` release 1.1's base layers to ``d2e78f44...`` and release 1.2's final DEF to
+``188be2c6...`` (694 s), and ``make check-compact-fast-lef`` among the project's checks rebuilt release 3.0's die
+to ``f1f0ed6e...``, all as released. The rehearsal of continuous integration on a clean clone of commit 68fd524,
+with an empty ``HOME``, passed 21 of 21 steps in 19 min 22 s.
+
 Not run
 -------
 
