@@ -184,7 +184,8 @@ Sign-off
 ``make signoff`` from an empty ``build/`` at commit f964d1d, in a clean clone, synthesized ``rtl/`` at 833 ps and
 rebuilt the layout to the final DEF ``63e0dc1a...``, release 3.1's, then ran the whole sign-off with
 ``signoff/knn_scorer_compact_fast.toml`` and the project's checks (2,925 s in all). Commits after f964d1d change no
-input of the layout or of the sign-off (documents and the tools' README).
+input of the layout or of the sign-off: documents, the tools' README, and an optional setting of the
+equivalence script whose default job is unchanged.
 
 ::
 
