@@ -16,16 +16,22 @@ BUILD  := build
 #   respin  a full layout of rtl/ at 941 ps (build/respin), a base-layer respin and not a release
 LAYOUT ?= compact_fast
 
-# The RTL of rtl/ is release 1.2's, and the bench of tb/ release 1.2's with the power-up correction of release 2.1.
-# Release 1.1's sources, from which the base layers are built, are recovered from them by taking the bench's
-# correction and then the fix's patches out, and checked against their committed digests.
+# The RTL of rtl/ is release 3.3's, and the bench of tb/ release 1.2's with the power-up correction of release 2.1.
+# Releases 1.2 to 3.2 have one RTL, rtl/ with eco/release_3_2/knn_regport.sv, the file that release 3.3 repairs.
+# Release 1.1's sources, from which the base layers are built, are recovered from that RTL and tb/ by taking the
+# bench's correction and then the fix's patches out, and checked against their committed digests.
 ECO_FIX        := eco/flagged
 BENCH_FIX      := eco/bench_power_up.patch
+RELEASE_3_2    := eco/release_3_2
 ECO_DIR        := build/eco
 BASE_SRC       := build/base/src
 BASE_DESIGN    := $(ECO_FIX)/base_design.json
 BASE_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BASE_DESIGN)"))["files"]))')
-ECO_RTL_FILES   = $(DESIGN_FILES)
+ECO_RTL_FILES   = $(foreach file,$(DESIGN_FILES),$(or $(wildcard $(RELEASE_3_2)/$(notdir $(file))),$(file)))
+
+# RTL_RELEASE=3.2 builds the layouts fast, compact and compact_fast from the RTL of releases 2.0 to 3.2, in
+# build/release_3_2/, which rebuilds their released final DEFs.
+RTL_RELEASE ?= 3.3
 
 # A grade's own settings; a make of another layout started from the fast grade's must not inherit them.
 GRADE_SETTINGS :=
@@ -83,10 +89,25 @@ else ifeq ($(LAYOUT),respin)
 else
   $(error LAYOUT is fast, eco, base, compact, compact_fast or respin, not $(LAYOUT))
 endif
+ifeq ($(RTL_RELEASE),3.2)
+  ifeq ($(filter fast compact compact_fast,$(LAYOUT)),)
+    $(error RTL_RELEASE=3.2 builds the layouts fast, compact and compact_fast, not $(LAYOUT))
+  endif
+  SYNTH_DIR      := build/release_3_2/$(LAYOUT)/synth
+  PNR_DIR        := build/release_3_2/$(LAYOUT)/pnr
+  FINAL_DIR      := build/release_3_2/$(LAYOUT)/pnr
+  EQ_DIR         := build/release_3_2/$(LAYOUT)/eq
+  SIM_DIR        := build/release_3_2/$(LAYOUT)/sim
+  VIEWS_DIR      := build/release_3_2/$(LAYOUT)/views
+  SIGNOFF_CONFIG :=
+  RTL_FILES       = $(ECO_RTL_FILES)
+else ifneq ($(RTL_RELEASE),3.3)
+  $(error RTL_RELEASE is 3.3 (rtl/) or 3.2, not $(RTL_RELEASE))
+endif
 export GRADE_SETTINGS
 EARLY_CONFIG := $(if $(filter fast compact compact_fast,$(LAYOUT)),$(SIGNOFF_CONFIG),signoff/knn_scorer.toml)
 
-.PHONY: all base-sources model cases bench bench-starts mutant-benches signoff own-checks signoff-function signoff-early ci clean
+.PHONY: all base-sources model cases bench bench-starts mutant-benches mutant-benches-four-lanes signoff own-checks signoff-function signoff-early ci clean
 all: synth
 
 include tools/tools.mk
@@ -96,11 +117,12 @@ include flow/metal_eco.mk
 
 # SOURCES OF RELEASE 1.1
 
-$(BASE_SRC)/stamp: $(BENCH_FIX) $(ECO_FIX)/rtl.patch $(ECO_FIX)/bench.patch $(ECO_FIX)/base_sources.sha256 \
+$(BASE_SRC)/stamp: $(wildcard $(RELEASE_3_2)/*.sv) $(BENCH_FIX) $(ECO_FIX)/rtl.patch $(ECO_FIX)/bench.patch $(ECO_FIX)/base_sources.sha256 \
   $(wildcard rtl/*.sv tb/*.sv)
 	@rm -rf $(BASE_SRC)
 	@mkdir -p $(BASE_SRC)
 	cp -r rtl tb $(BASE_SRC)/
+	cp $(RELEASE_3_2)/*.sv $(BASE_SRC)/rtl/
 	patch -R -p1 -s -d $(BASE_SRC) < $(BENCH_FIX)
 	patch -R -p1 -s -d $(BASE_SRC) < $(ECO_FIX)/bench.patch
 	patch -R -p1 -s -d $(BASE_SRC) < $(ECO_FIX)/rtl.patch
@@ -144,6 +166,11 @@ mutant-benches:
 mutant-bench-%:
 	scripts/mutant_benches.sh $(BUILD)/mutant_bench/$* $(BENCH_DESIGN) $*
 
+# The register-port reset bench at four lanes, on rtl/ and on the RTL of releases 1.2 to 3.2.
+mutant-benches-four-lanes:
+	BENCH_DEFINES=-DKNN_LANES_4 scripts/mutant_benches.sh $(BUILD)/mutant_benches_four_lanes $(BENCH_DESIGN) \
+	  knn_regport_segment_write_at_reset
+
 # SIGN-OFF
 
 # The whole sign-off, from a layout rebuilt as far as its inputs changed, then the project's checks of what the
@@ -156,7 +183,7 @@ OWN_CHECKS := check-floorplan check-layout check-layout-timing check-scan check-
   $(if $(filter compact compact_fast,$(LAYOUT)),check-compact-lef) $(if $(filter compact_fast,$(LAYOUT)),check-compact-fast-lef)
 
 signoff: $(SIGNOFF_INPUTS)
-	@test -n "$(SIGNOFF_CONFIG)" || { echo "the respin layout is not a release and has no sign-off"; exit 1; }
+	@test -n "$(SIGNOFF_CONFIG)" || { echo "the respin layout and the layouts of RTL_RELEASE=3.2 have no sign-off configuration"; exit 1; }
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -182,7 +209,7 @@ signoff-early: $(PNR_DIR)/4_place.odb
 
 # Each step runs even when one before it failed, and the last line counts them. A step named target@layout makes the
 # target for that layout.
-CI_STEPS := model bench-starts mutant-benches signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
+CI_STEPS := model bench-starts mutant-benches mutant-benches-four-lanes signoff-function place check-place-damaged eq-layout signoff-early check-floorplan \
   check-floorplan-damaged check-spares-placed place@fast signoff-early@fast check-floorplan@fast \
   check-floorplan-damaged@fast check-spares-placed@fast place@compact signoff-early@compact check-floorplan@compact \
   check-floorplan-damaged@compact check-spares-placed@compact

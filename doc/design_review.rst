@@ -337,3 +337,14 @@ changed, and the bench run or layout run that covers it. Bench runs are named by
      - No change. The locked bench's ``test=core_reset`` and ``test=axi_reset`` judge the scores and window
        responses around resets.
      - Listed (run 016).
+   * - R39
+     - A ``SEGMENT`` write whose handshake edge is the first ``aclk`` edge A that samples ``s_axi_aresetn`` low
+       was written, also with the valids dropped at A, because the byte gates opened on the write decided at the
+       edge before. A pixel accepted at edge A or A+1 was then scored with the offered k and threshold, not with
+       those in force before the reset, at both lane counts. The other actions at a handshake edge (the window
+       request, the responses and their data) were already closed by the register port's reset.
+     - high
+     - The byte gates take the write strobes only while ``s_axi_aresetn`` and its last sample are high
+       (``knn_regport``, release 3.3).
+     - ``tests/knn_regport_reset_tb.sv`` at eight lanes (an extra bench of every configuration) and at four
+       (``make mutant-benches-four-lanes``); both fail on the RTL of release 3.2.

@@ -1,7 +1,8 @@
 # METAL-ONLY ECO
 
 # Release 1.2 is the FLAGGED fix in metal and vias on the base layers of release 1.1, which the flow builds from
-# release 1.1's sources into $(PNR_DIR). Its RTL and bench are those of rtl/ and tb/.
+# release 1.1's sources into $(PNR_DIR). Its RTL is $(ECO_RTL_FILES), that of releases 1.2 to 3.2, and its bench
+# that of tb/.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_TOP_LAYER := M4
 ECO_ENV        = RESULTS_DIR=$(ECO_DIR) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOKS=$(PNR_HOOKS) \

@@ -247,11 +247,16 @@ module knn_regport #(
   // SEGMENT REGISTERS
 
   logic [31:0]      segment_write;
+  logic [1:0][3:0]  segment_strobe;     // strobe of a write whose handshake edge samples s_axi_aresetn high
   logic [1:0][20:0] segment_data;       // K_MINUS_1 and THRESHOLD, one copy per 16 segments
   logic [1:0]       gclk_segment_data;
 
   always_ff @(posedge aclk)
     segment_write <= take_write ? hit_segment_index : '0;
+
+  // A write whose handshake edge samples s_axi_aresetn low has no effect, whether the valids are still high there
+  // or not, like the window request above.
+  assign segment_strobe = strobe & {8{axi_released}};
 
   // While the port is in reset the write data holds the reset values, so the segment
   // registers reset through their own write path with the gates opened by the reset.
@@ -286,7 +291,7 @@ module knn_regport #(
     logic [1:0] k_minus_1;
 
     for (genvar index = 0; index < 4; index++) begin : g_byte
-      knn_clock_gate u_gate (.clk(aclk), .enable((segment_write[segment] & strobe[COPY][index]) | axi_reset[RESET]), .test_enable(scan_en), .gated_clk(gclk_byte[index]));
+      knn_clock_gate u_gate (.clk(aclk), .enable((segment_write[segment] & segment_strobe[COPY][index]) | axi_reset[RESET]), .test_enable(scan_en), .gated_clk(gclk_byte[index]));
     end
 
     always_ff @(posedge gclk_byte[0])

@@ -2,13 +2,15 @@
 # Directed benches against the mutants of tests/mutants/. Each patch that names a bench on its "Bench:" line is
 # applied to a copy of rtl/, and that bench must fail on the copy and pass on rtl/. A patch whose line says
 # "Bench: none" is listed and not run. An argument NAME:BENCH:PLUSARGS runs that bench on that patch instead.
-#   scripts/mutant_benches.sh WORK DESIGN_JSON [NAME | NAME:BENCH:PLUSARGS]...
+# BENCH_DEFINES, if set, holds -D options for every build (such as -DKNN_LANES_4).
+#   [BENCH_DEFINES=...] scripts/mutant_benches.sh WORK DESIGN_JSON [NAME | NAME:BENCH:PLUSARGS]...
 # A bench that does not build, a run on rtl/ without BENCH PASS and a mutant that passes its bench fail the check.
 set -uo pipefail
 
 work=$1
 design=$2
 shift 2
+read -r -a defines <<<"${BENCH_DEFINES:-}"
 
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 read -r period files <<<"$(python3 - "$design" <<'PY'
@@ -62,7 +64,7 @@ build_and_run() {
   mkdir -p "$folder"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
       -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 3 --Mdir "$folder/obj" \
-      --top-module "$top" -o bench -DFUNCTIONAL -DUNIT_DELAY= models/fakeram_256x64.sv \
+      --top-module "$top" -o bench -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" models/fakeram_256x64.sv \
       "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "${sources[@]}" "$bench" \
       > "$folder/build.log" 2>&1; then
     echo broken > "$folder/result"

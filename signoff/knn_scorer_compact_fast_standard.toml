@@ -48,6 +48,13 @@ top = "knn_sram_gates_tb"
 files = ["tests/knn_sram_gates_tb.sv"]
 plusargs = ["+test=window_sram", "+test=clock_gates"]
 
+# A SEGMENT write whose handshake edge is the first aclk edge that samples s_axi_aresetn low, with the valids
+# dropped there and kept, and a pixel accepted at that edge and the next: the write has no effect.
+[[extra_bench]]
+top = "knn_regport_reset_tb"
+files = ["tests/knn_regport_reset_tb.sv"]
+plusargs = ["+test=regport_reset"]
+
 # MACROS
 
 [[macro]]
