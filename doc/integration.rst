@@ -52,7 +52,8 @@ Start-up
 The reference memories have no reset value. After power-up, software writes every reference of every segment that
 pixels will use, over the register window, then sets k and the threshold of each segment (they reset to k = 1 and
 0x7FFFF, which never flags), and only then lets pixels in. References can be reloaded between swaths. Each window
-access closes the pixel input for a few cycles, and a pixel already accepted is never delayed.
+access closes the pixel input for a few cycles, and a pixel already accepted is never delayed. After a
+register-port reset, hold the pixel source until the ``SEGMENT`` registers have been written again.
 
 Latency and rate
 ----------------

@@ -6,6 +6,12 @@ from outside. Edges are rising edges of ``clk`` unless an ``aclk`` edge is named
 divided by two and rises with every other rising edge of ``clk``, every ``aclk`` edge is also a ``clk`` edge, and
 both are counted in ``clk`` edges. The block has eight lanes (``LANES`` = 8), so a pixel takes ``GROUPS`` = 8 cycles.
 
+Every cycle figure below is for eight lanes. At ``LANES`` = 4 (``GROUPS`` = 16) these change: pixels are accepted
+at least 16 cycles apart (none at edges x-14 to x), which is 66 Mpixel/s at 941 ps; the latency is 23; ``ID`` reads
+0x4B4E0403; a core reset drops every pixel accepted at edge l-22 or later; the first score after a reset comes at
+edge m+27 at the earliest. The power-up reset is longer (see `Resets`_). All other rules hold as written,
+including the window response within 12 ``aclk`` cycles.
+
 Ports
 -----
 
@@ -96,15 +102,15 @@ Pixel stream
 ------------
 
 A pixel is transferred at a ``clk`` edge where ``pix_valid`` and ``pix_ready`` are both high. The block places no
-rule on ``pix_valid`` or ``pix_data`` between transfers. ``pix_ready`` is high after edge x only when all of these
-hold:
+rule on ``pix_valid`` or ``pix_data`` between transfers. ``pix_ready`` is high after edge x exactly when all of
+these hold:
 
 * ``rst_n`` was sampled high at edges x, x-1 and x-2;
 * the register port's reset indicator (see `Resets`_) was clear before edge x;
 * no pixel was accepted at edges x-6 to x, so that accepted pixels are at least 8 cycles apart;
 * no reference-window request was outstanding before edge x. A request is outstanding from its handshake edge H
-  until the edge at which its response rises, or until a register-port reset drops it (see `Window accesses and
-  pixels`_ and `Resets`_).
+  until the edge at which its response rises, or until a register-port reset drops it at ``aclk`` edge A+4 at the
+  latest (see `Window accesses and pixels`_ and `Resets`_).
 
 With ``pix_valid`` held high, pixels are accepted every 8 cycles exactly, which is 133 Mpixel/s.
 
@@ -141,11 +147,12 @@ takes a write if ``awvalid`` and ``wvalid`` are both high, otherwise a read if `
 write offered together are served write first. It then raises ``awready`` and ``wready`` (or ``arready``) for one
 cycle, so the handshake completes at the next ``aclk`` edge, which is the access's handshake edge H. The response
 (``bvalid`` or ``rvalid``) rises at H for a register access and later for a window access. The port is idle again
-once the response has been taken.
+from the ``aclk`` edge after the one at which its response is taken.
 
 A response is ``OKAY`` (0) or ``SLVERR`` (2). These accesses return ``SLVERR`` and have no effect: an address
-with bits 1:0 not zero, an address outside the map below, and a write to a read-only register. A read that
-returns ``SLVERR`` returns zero data.
+with bits 1:0 not zero, an address outside the map below, and a write to a read-only register. They are answered
+at H, as register accesses are, and do not close the pixel input, also when the address lies in the reference
+window. A read that returns ``SLVERR`` returns zero data.
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +170,9 @@ returns ``SLVERR`` returns zero data.
      - ``STATUS``
      - RO
      - Bits 15:0 ``SCORES``, the number of scores given since the core reset, modulo 65,536. Bit 16 ``BUSY``, a
-       pixel has been accepted and not yet scored. Bit 17 ``FLAGGED``, a score with ``score_flag`` 1 has been
-       given that no earlier ``STATUS`` read reported (from release 1.2 on). Other bits 0.
+       pixel has been accepted and not yet scored; a pixel dropped by a core reset counts until the core's logic
+       is cleared at edge l+3. Bit 17 ``FLAGGED``, a score with ``score_flag`` 1 has been given that no earlier
+       ``STATUS`` read reported (from release 1.2 on). Other bits 0.
    * - 0x0100 + 4s, s = 0..31
      - ``SEGMENT[s]``
      - RW
@@ -176,8 +184,8 @@ returns ``SLVERR`` returns zero data.
      - Reference r (0 to 63) of segment s (0 to 31). Half h = 0 holds channels 0 to 3 (channel c in bits
        8c+7:8c), h = 1 channels 4 to 7 (channel c in bits 8(c-4)+7:8(c-4)). The window ends at 0xBFFF.
 
-The revision field of ``ID`` names the release of the layout. From release 1.1 on it is set in metal and vias, so
-a release that changes only metal also reads a new value.
+The revision field of ``ID`` is set in metal and vias from release 1.1 on. Releases 1.2 to 3.3 read 0x03, so
+``ID`` does not tell them apart.
 
 .. list-table::
    :header-rows: 1
@@ -200,12 +208,21 @@ a release that changes only metal also reads a new value.
    * - 3.0, the compact derivative
      - 0x03
      - 0x4B4E0803
+   * - 3.1 and 3.2, the compact die at both grades
+     - 0x03
+     - 0x4B4E0803
+   * - 3.3, the compact die at both grades
+     - 0x03
+     - 0x4B4E0803
 
 Release 2.0 is a fast grade of release 1.2 at 1.2 GHz. Its cycle behaviour, register map and revision are release
 1.2's, so everything in this document holds for both grades when counted in ``clk`` edges. Only the period differs.
 Release 2.1 is release 2.0's layout, unchanged, signed off with the bench corrected at the power-up reset; the
-power-up outcomes under `Resets`_ hold for every release. Release 3.0 is the standard grade's RTL on a smaller die, with the
-same cycle behaviour, register map and revision.
+power-up outcomes under `Resets`_ hold for every release. Release 3.0 is the standard grade's RTL on a smaller die,
+with the same cycle behaviour, register map and revision. Releases 3.1 and 3.2 are that die laid out at 833 ps and
+signed off at both grades. Release 3.3 is the same die with one change at the ports: a register write whose
+handshake falls on edge A of a register-port reset has no effect (see `Resets`_). In releases 1.0 to 3.2 such a
+``SEGMENT`` write is written at edge A, and a pixel accepted at edge A or A+1 can be scored with it.
 
 ``STATUS`` is read at the read's handshake edge H from core registers, so it gives the state after ``clk`` edge
 H-1: ``SCORES`` counts the scores given at edges up to H-1, and ``BUSY`` is 1 when a pixel accepted at edge H-1 or
@@ -269,7 +286,8 @@ Each domain has its own reset, and either one may be applied alone.
 
 * ``pix_ready`` is low after edges l to m+2, and can be high after edge m+3, so the first pixel after the reset
   can be accepted at edge m+4. The spacing rule still counts a pixel accepted before the reset.
-* At power-up ``rst_n`` must be held low for at least 8 cycles, which clears the spacing history.
+* At power-up ``rst_n`` must be held low for at least 8 cycles (13 at four lanes), which clears the spacing
+  history.
 * ``score_valid`` is low after edges l+1 to m+3. A pixel scored at edge l itself is delivered. Every pixel that
   would have been scored at edge l+1 or later, which is every pixel accepted at edge l-14 or later, is dropped and
   never scored. A pixel accepted at edge l itself (while ``pix_ready`` was still high) is dropped too.
@@ -277,19 +295,20 @@ Each domain has its own reset, and either one may be applied alone.
   at edge l+3, and ``STATUS.SCORES`` restarts from zero.
 * The register port stays out of reset and keeps every register. It raises no ready signal at an ``aclk`` edge
   where the core was in reset at any of the three ``clk`` edges before it. A window access that has not had its
-  response by the first such ``aclk`` edge ends there with ``SLVERR``, and a window write that ends so may or may
-  not have reached the memory. A window access whose handshake falls on that edge also ends with ``SLVERR``. A
-  register access whose handshake falls on that edge completes normally. Reference memory contents are kept,
-  apart from such a write.
+  response by the first such ``aclk`` edge ends there with ``SLVERR``, and so does a window access whose response
+  would rise at that edge. A window write that ends so may or may not have reached the memory. A window access
+  whose handshake falls on that edge also ends with ``SLVERR``. A register access whose handshake falls on that
+  edge completes normally. Reference memory contents are kept, apart from such a write.
 
 **Register-port reset.** Let ``s_axi_aresetn`` be sampled low first at ``aclk`` edge A and last at ``aclk`` edge B
 (A and B counted in ``clk`` edges).
 
 * ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low after edges A to B. A transfer whose
-  handshake falls on edge A gets no response, and if it is a window write it may or may not reach the memory.
+  handshake falls on edge A gets no response, and if it is a window write it may or may not reach the memory. A
+  register write whose handshake falls on edge A has no effect.
 * The register port's logic, with every ``SEGMENT`` register, is cleared at the ``aclk`` edges A+4 to B+4, two
-  ``aclk`` cycles behind the samples. A window access in progress is dropped. No access is handshaken before
-  ``aclk`` edge B+6.
+  ``aclk`` cycles behind the samples. A window access in progress is dropped. The first access after the reset is
+  decided at ``aclk`` edge B+6 at the earliest, and is handshaken at B+8.
 * The register port's reset indicator is set after ``aclk`` edges A to B+2. ``pix_ready`` is low after every
   ``clk`` edge before which the indicator was set, so no pixel is accepted while the port's logic is in reset.
   A pixel accepted at edge A+1 or earlier is scored with the k and threshold in force before the reset, and every
@@ -297,19 +316,22 @@ Each domain has its own reset, and either one may be applied alone.
 * The core stays out of reset, pixels in flight are scored, and the reference memory is kept, apart from a write
   dropped as above.
 
-**Power-up.** Every flop and the reference memory start in an unknown state, and ``rst_n`` must be held low for at
-least 8 cycles. The rules above hold from the first edge that samples each reset, with these outcomes:
+**Power-up.** Every flop and the reference memory start in an unknown state, and ``rst_n`` must be held low as
+the core reset's rule above gives. Both resets must be applied before pixels or accesses are offered. The rules
+above hold from the first edge that samples each reset, with these outcomes:
 
 * At the first ``clk`` edge that samples ``rst_n`` low, edge l, the core's in-reset indicator is not yet set, so
   the score outputs after edge l follow the power-up state: a score can be presented there (``score_valid`` 1,
   with any ``score_dist``, ``score_flag`` and ``score_seg``), as a score in flight is delivered at edge l of a core
   reset in traffic. No logic can tell a power-up from such a reset at that edge.
 * From edge l+1, ``score_valid`` is 0 until the first score of a pixel accepted after the reset (edge m+19 at the
-  earliest). ``score_dist``, ``score_flag`` and ``score_seg`` are zero from edge l+3.
+  earliest). ``score_dist``, ``score_flag`` and ``score_seg`` are zero from edge l+3, and may become zero at edges
+  l+1 and l+2.
 * ``pix_ready`` is low after edge l, since its register samples ``rst_n`` at its pin.
 * On the register port, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low after the first
   ``aclk`` edge A that samples ``s_axi_aresetn`` low, and ``bresp``, ``rresp`` and ``s_axi_rdata`` follow the
   power-up state until they become zero at edge A+4.
+* Before the register port's reset is first sampled, its outputs and ``pix_ready`` can follow the power-up state.
 
 Test
 ----

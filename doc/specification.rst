@@ -196,7 +196,9 @@ Register port and window
 The register port runs on ``aclk``. It registers the address, data and strobes at the edge where it decides to take
 an access, raises the ready signals from flops for one cycle, and acts at the handshake edge. ``SEGMENT`` registers
 are written at that edge, so a write applies to the pixel accepted at that edge and to every later one, because the
-lookup samples the registers at the next ``clk`` edge.
+lookup samples the registers at the next ``clk`` edge. The ``SEGMENT`` byte gates' write strobes and the window
+request are taken at the handshake edge only while ``s_axi_aresetn`` and its last sample are high, so a write whose
+handshake edge samples the reset low has no effect, whether the valids are still high there or not.
 
 A window access is passed to the core with a four-phase handshake. The port raises ``window_request`` with the
 access (read or write, segment, reference, half, data and strobes) and holds it. The core answers with
