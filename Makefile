@@ -6,13 +6,14 @@ PYTHON ?= python3
 BUILD  := build
 
 # LAYOUT selects the layout that sign-off and the project's checks judge:
-#   fast    releases 2.0 and 2.1, the fast grade: the RTL of rtl/ laid out for 833 ps on the outline and pins of
-#           release 1.2
+#   fast    the fast grade on the standard die: rtl/ laid out for 833 ps on the outline and pins of release 1.2
+#           (releases 2.0 and 2.1 with RTL_RELEASE=3.2)
 #   eco     release 1.2, the metal-only FLAGGED fix on the base layers of release 1.1 (build/eco)
 #   base    release 1.1, the base layers on which the fix is made (build/pnr)
-#   compact release 3.0, the standard grade's RTL of rtl/ at 941 ps on an outline 20% smaller than the fast grade's
-#   compact_fast  release 3.1, the default: the RTL of rtl/ laid out for 833 ps on release 3.0's outline and pins,
-#           one die of 13,457 um2 signed off at both grades
+#   compact the standard grade on the compact die: rtl/ at 941 ps on an outline 20% smaller than the standard
+#           die (release 3.0 with RTL_RELEASE=3.2)
+#   compact_fast  release 3.3, the default: rtl/ laid out for 833 ps on release 3.0's outline and pins, one die
+#           of 13,457 um2 signed off at both grades (releases 3.1 and 3.2 with RTL_RELEASE=3.2)
 #   respin  a full layout of rtl/ at 941 ps (build/respin), a base-layer respin and not a release
 LAYOUT ?= compact_fast
 
