@@ -306,35 +306,35 @@ scorer takes 61.9 mW on the workload at TT (run 014, an estimate), and its stati
 Compact die at both grades
 --------------------------
 
-Release 3.1 (``LAYOUT=compact_fast``, the default) is the compact die laid out for the fast grade's 833 ps and
+Release 3.3 (``LAYOUT=compact_fast``, the default) is the compact die laid out for the fast grade's 833 ps and
 signed off at both grades, so that one compact abstract carries both: a chip places it at 1.2 GHz with ``aclk`` at
 1,666 ps and the fast grade's port budgets, or at 1.0625 GHz with ``aclk`` at 1,882 ps and the standard grade's,
-with the same revision (0x03), function and cycle behaviour. The ID register does not tell release 3.1 from
-release 3.0, since the RTL is the same. Its LEF equals release 3.0's in size, blockages and
-every pin's place, layer and direction (``make check-compact-fast-lef``, run 015), so a chip swaps release 3.0 for
-release 3.1, or one grade for the other, without a change to its floorplan or routing. The M9 and M8 supply pins
-are those of release 3.0.
+with the same revision (0x03), function and cycle behaviour. Releases 3.1 and 3.2 are an earlier layout of the
+same die; release 3.3 differs from them at the ports only in that a register write whose handshake falls on the
+first ``aclk`` edge of a register-port reset has no effect (:doc:`interface`, Register-port reset). ``ID`` does
+not tell releases 3.0 to 3.3 apart. The LEF of release 3.3 equals release 3.0's in size, blockages and every pin's
+place, layer and direction (``make check-compact-fast-lef``, run 017), so a chip swaps releases 3.0 to 3.3, or one
+grade for the other, without a change to its floorplan or routing. The M9 and M8 supply pins are those of release
+3.0.
 
-``make views`` writes release 3.1's views into ``build/compact_fast/views/``, with the functional models and
+``make views`` writes release 3.3's views into ``build/compact_fast/views/``, with the functional models and
 ``knn_scorer.sdc`` at 833 ps. A chip at the standard grade reads the same models under its own clocks: in the
-models of run 015, ``clk`` has a minimum period of 781.2, 621.5 and 541.4 ps at SS, TT and FF, and ``aclk``
-703.0, 476.3 and 350.1 ps (estimates, as above), under both grades' periods at every corner. The mean clock
-arrival at the registers is 211.5, 156.6 and 125.9 ps for ``clk`` and 152.8, 111.5 and 88.3 ps for ``aclk``. One
-scorer takes 70.2 mW on the workload at TT at 1.2 GHz and 62.2 mW at 1.0625 GHz (run 015, estimates), and its
-static IR drop inside the macro is 0.86% on VDD and 0.64% on VSS at 1.2 GHz, and 0.76% and 0.57% at 1.0625 GHz,
-with ideal supplies at the M9 pins.
+models of run 017, ``clk`` has a minimum period of 795.3, 633.6 and 546.9 ps at SS, TT and FF, and ``aclk``
+710.0, 484.3 and 357.4 ps (estimates, as above), under both grades' periods at every corner. The mean clock
+arrival at the registers is 246.5, 181.8 and 145.8 ps for ``clk`` and 143.2, 104.9 and 83.5 ps for ``aclk``.
 
 Power and IR drop
 -----------------
 
-One copy takes 62.3 mW on the bench's sustained workload at TT (run 011), of which 49.1 mW are the SRAMs and
-13.2 mW the logic and its clock tree. Leakage is 1.0 mW of the total. The SRAM share is an estimate, since it
-holds the 3 mW per SRAM that the specification assumes (24.0 mW) and 25.1 mW from the SRAM's typical-only view.
-Sixteen copies take about 1.0 W.
+On the default die (release 3.3, run 017), one copy takes 70.1 mW on the bench's sustained workload at TT at 1.2
+GHz, of which 55.3 mW are the SRAMs, and 62.1 mW at 1.0625 GHz, of which 49.0 mW. Leakage is 1.0 mW. Sixteen copies
+take about 1.12 W at 1.2 GHz and 1.0 W at 1.0625 GHz. These are estimates: the SRAM share holds the specification's
+3.4 mW per SRAM at 1.2 GHz (3 mW at 1.0625 GHz) and the SRAM's typical-only view.
 
-The static IR drop inside the macro is 0.64% of VDD (4.5 mV) and 0.50% on VSS, with the supplies held ideal at the
-M9 pins. The limit is 2.5% per rail from the chip's supply to the cells, so the chip's own grid may drop up to 1.86%
-on VDD to the macro's pins.
+The static IR drop inside the macro, with the supplies held ideal at the M9 pins, is 0.86% on VDD (6.0 mV) and 0.64%
+on VSS at 1.2 GHz, and 0.76% and 0.57% at 1.0625 GHz (estimates). The limit is 2.5% per rail from the chip's supply
+to the cells, so the chip's own grid may drop up to 1.64% on VDD to the macro's pins at 1.2 GHz and 1.74% at 1.0625
+GHz.
 
 Test
 ----
@@ -349,21 +349,21 @@ polarity of each chain from the netlist.
    * - Chain
      - Clock
      - Flops
-   * - 0, 1, 3 and 5
+   * - 0 and 3
      - ``clk``
      - 430 each
-   * - 2, 4 and 6
+   * - 1, 2, 4, 5 and 6
      - ``clk``
      - 431 each
    * - 7
      - ``aclk``
-     - 954
+     - 955
 
-``scan_en`` reaches the SE pins of the 3,967 scan flops (3,959 registers and eight spare flops) and the test pins
-of the 172 clock gates through a buffer tree. The table gives its insertion delay from the ``scan_en`` pin, the
-earliest and latest arrival over both edges, on the layout of run 010 with extracted parasitics. The
-figures carry no derate and assume a 20 ps transition at the pin. ``knn_scorer_scan_enable.rpt`` gives them with
-the pins that set them.
+``scan_en`` reaches the SE pins of the 3,970 scan flops (3,962 registers and eight spare flops) and the test pins
+of the 172 clock gates through a buffer tree of 181 buffers. The chains and the table are those of the default
+die, release 3.3 (run 017); the table gives the tree's insertion delay from the ``scan_en`` pin, the earliest and
+latest arrival over both edges, with extracted parasitics. The figures carry no derate and assume a 20 ps
+transition at the pin. ``knn_scorer_scan_enable.rpt`` gives them with the pins that set them.
 
 .. list-table::
    :header-rows: 1
@@ -375,21 +375,21 @@ the pins that set them.
      - Spread
    * - SS
      - scan flops
-     - 140.8 ps
-     - 392.1 ps
-     - 251.3 ps
+     - 135.2 ps
+     - 315.1 ps
+     - 179.9 ps
    * - SS
      - clock gates
-     - 230.9 ps
-     - 392.7 ps
-     - 161.8 ps
+     - 141.9 ps
+     - 303.1 ps
+     - 161.2 ps
    * - FF
      - scan flops
-     - 81.6 ps
-     - 236.9 ps
-     - 155.3 ps
+     - 75.4 ps
+     - 185.3 ps
+     - 109.9 ps
    * - FF
      - clock gates
-     - 132.0 ps
-     - 237.4 ps
-     - 105.4 ps
+     - 79.9 ps
+     - 177.8 ps
+     - 97.8 ps

@@ -220,9 +220,10 @@ Release 2.0 is a fast grade of release 1.2 at 1.2 GHz. Its cycle behaviour, regi
 Release 2.1 is release 2.0's layout, unchanged, signed off with the bench corrected at the power-up reset; the
 power-up outcomes under `Resets`_ hold for every release. Release 3.0 is the standard grade's RTL on a smaller die,
 with the same cycle behaviour, register map and revision. Releases 3.1 and 3.2 are that die laid out at 833 ps and
-signed off at both grades. Release 3.3 is the same die with one change at the ports: a register write whose
-handshake falls on edge A of a register-port reset has no effect (see `Resets`_). In releases 1.0 to 3.2 such a
-``SEGMENT`` write is written at edge A, and a pixel accepted at edge A or A+1 can be scored with it.
+signed off at both grades. Release 3.3 is a new layout on that die's outline and pins, with one change at the ports:
+a register write whose handshake falls on edge A of a register-port reset has no effect (see `Resets`_). In releases
+1.0 to 3.2 such a ``SEGMENT`` write is written at edge A, and a pixel accepted at edge A or A+1 can be scored with
+it.
 
 ``STATUS`` is read at the read's handshake edge H from core registers, so it gives the state after ``clk`` edge
 H-1: ``SCORES`` counts the scores given at edges up to H-1, and ``BUSY`` is 1 when a pixel accepted at edge H-1 or

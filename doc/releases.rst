@@ -2,8 +2,9 @@ Releases
 ========
 
 Each release of ``knn_scorer`` is one layout, which ``make`` selects with ``LAYOUT``. The RTL of ``rtl/`` is release
-1.2's, and every layout from release 2.0 on is built from it. The released layouts stay buildable, and each rebuilds
-to its final DEF from an empty build folder.
+3.3's. Releases 1.2 to 3.2 share the RTL of ``rtl/`` with ``eco/release_3_2/knn_regport.sv``, from which
+``RTL_RELEASE=3.2`` builds the layouts of releases 2.0 to 3.2. The released layouts stay buildable, and each
+rebuilds to its final DEF from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -14,27 +15,33 @@ to its final DEF from an empty build folder.
      - Layout run
      - Layout built from commit
      - Final DEF
+   * - 3.3
+     - The compact die at both grades, with a ``SEGMENT`` write at the first edge of a register-port reset repaired
+     - ``compact_fast``
+     - 017
+     - f5127f9
+     - ``a87c96d2...``
    * - 3.2
      - Release 3.1's layout with the directed bench at the SRAMs' pins and the clock gates
-     - ``compact_fast``
+     - ``compact_fast`` with ``RTL_RELEASE=3.2``
      - 016
      - f964d1d
      - ``63e0dc1a...``
    * - 3.1
      - The compact die at both grades
-     - ``compact_fast``
+     - ``compact_fast`` with ``RTL_RELEASE=3.2``
      - 015
      - 57f4644
      - ``63e0dc1a...``
    * - 3.0
      - The standard grade on the compact die
-     - ``compact``
+     - ``compact`` with ``RTL_RELEASE=3.2``
      - 014
      - a723b8f
      - ``f1f0ed6e...``
    * - 2.1 and 2.0
      - Both grades on the standard die
-     - ``fast``
+     - ``fast`` with ``RTL_RELEASE=3.2``
      - 013 (2.1) and 012 (2.0)
      - 23afcc6 (run 013)
      - ``65baa910...``
@@ -56,6 +63,24 @@ to its final DEF from an empty build folder.
      - 009
      - 6ef9f56
      -
+
+Release 3.3
+-----------
+
+Release 3.3 repairs one fault of the register port. A ``SEGMENT`` write whose handshake edge is the first ``aclk``
+edge A that samples ``s_axi_aresetn`` low was written into the register, also with the valids dropped at A, so a
+pixel accepted at edge A or A+1 was scored with a k and threshold that no transfer carried. The byte gates now take
+the write strobes only while ``s_axi_aresetn`` and its last sample are high (review row R39). The interface states
+the outcome (Register-port reset: a register write whose handshake falls on edge A has no effect).
+``tests/knn_regport_reset_tb.sv`` drives the case with the valids dropped at A and kept, the pixel at A and A+1, at
+eight lanes in every configuration that judges ``rtl/`` and at four with ``make mutant-benches-four-lanes``; it
+fails the RTL of release 3.2 and passes ``rtl/``.
+
+The die was laid out again from ``rtl/`` with release 3.2's outline, pins, settings, constraints and flow. Run 017:
+``make signoff`` from an empty ``build/`` at commit f5127f9 built the final DEF ``a87c96d2...`` and gave SIGNOFF
+PASS (30 passed) and the project's checks 18 of 18; on that layout ``--release`` and the standard grade's
+configuration with and without ``--release`` passed as listed in the run. Its abstract equals release 3.0's, so a
+chip swaps it for release 3.1 or 3.2 without a change to its floorplan or routing. ``ID`` still reads 0x4B4E0803.
 
 Release 3.2
 -----------
@@ -102,9 +127,9 @@ between the pin faces of the two pairs, and lanes 3 and 7 beside the east column
 .. figure:: layout_compact_fast.png
    :alt: Placed cells of the compact die at the fast grade, drawn as above
 
-The compact die at the fast grade (run 015, release 3.1) has release 3.0's floorplan, pins and regions with the
-833 ps netlist. The floorplan script sizes the lane strips from the lanes' cells, which are 2.4% larger, so SRAM
-columns 2 and 3 stand one column-grid step (0.432 um) further west. The picture is made by
+The compact die at the fast grade (run 017, release 3.3) has release 3.0's floorplan, pins and regions with the
+833 ps netlist. The floorplan script sizes the lane strips from the lanes' cells, so SRAM columns 2 and 3 stand
+one column-grid step (0.432 um) further west than on release 3.0's die. The picture is made by
 ``make doc/layout_compact_fast.png``.
 
 Release 3.1 and the dies compared
@@ -225,6 +250,12 @@ release 3.0 takes it without a change. The layouts of the releases:
 
 Rebuilding the released layouts
 -------------------------------
+
+With the Makefile of release 3.3 (commit f5127f9), in one build folder, ``make finish LAYOUT=compact_fast
+RTL_RELEASE=3.2`` rebuilt releases 3.1 and 3.2 to ``63e0dc1a...``, ``make finish LAYOUT=fast RTL_RELEASE=3.2``
+releases 2.0 and 2.1 to ``65baa910...``, ``make finish LAYOUT=compact RTL_RELEASE=3.2`` release 3.0 to
+``f1f0ed6e...``, and ``make eco-synth eco LAYOUT=eco`` release 1.1's base layers to ``d2e78f44...`` and release
+1.2's final DEF to ``188be2c6...`` (run 017). The earlier rebuilds follow.
 
 ``respin`` lays out ``rtl/`` at 941 ps on the standard outline as a base-layer respin that is not a release. With the
 flow of release 3.1, from empty build folders at commit 57f4644, ``make finish LAYOUT=fast`` rebuilt the

@@ -146,6 +146,14 @@ without fill, and utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 3,348 um2, 72.5%
+   * - `017-segment-write-reset <017-segment-write-reset.rst>`_
+     - GDS, sign-off of both grades, release, project checks
+     - +24.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,404 um2, 73.0%
 
 The partial sign-off (slack, electrical and clocks) read +37.4 ps setup and +11.7 ps hold on run 001, and +23.4 ps
 and +12.2 ps on run 002. Runs 001 and 002 start from different netlists, because the RTL changed between them. The
@@ -163,4 +171,6 @@ release 3.0, the compact derivative: ``rtl/`` at 941 ps on a die of 144.882 x 92
 in back-to-back pairs, on extracted wires as in run 012. Run 015 is release 3.1: ``rtl/`` synthesized for 833 ps on release
 3.0's compact die and pins, signed off at both grades. Its WNS is at 833 ps; the same die reads +65.1 ps against the
 standard grade's 941 ps. Run 016 is release 3.2: run 015's layout rebuilt from an empty build folder to the same
-final DEF, signed off with the directed bench of the SRAM cycles and clock gates.
+final DEF, signed off with the directed bench of the SRAM cycles and clock gates. Run 017 is release 3.3: ``rtl/``
+with the register port's repair laid out again on release 3.2's die, outline, pins and flow, signed off at both
+grades; its global route ended with 4 edges over the adjusted capacity and none over the real one.

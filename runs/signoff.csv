@@ -84,42 +84,42 @@ knn_scorer_compact-fast,bench_lanes,8
 knn_scorer_compact-fast,bench_latency_cycles,15
 knn_scorer_compact-fast,bench_workload_end_ns,10746.7
 knn_scorer_compact-fast,bench_workload_start_ns,2925.1
-knn_scorer_compact-fast,cell_area_um2,3347.7
+knn_scorer_compact-fast,cell_area_um2,3404.09
 knn_scorer_compact-fast,core_area_um2,12448.2
 knn_scorer_compact-fast,die_area_um2,13456.6
 knn_scorer_compact-fast,excepted_endpoints,0
 knn_scorer_compact-fast,exceptions,2
-knn_scorer_compact-fast,hold_slack_ns,0.010626
+knn_scorer_compact-fast,hold_slack_ns,0.009991
 knn_scorer_compact-fast,latency_excess_cycles,-7
 knn_scorer_compact-fast,latency_spread_cycles,0
 knn_scorer_compact-fast,period_ns,0.941
 knn_scorer_compact-fast,pixel_period_excess_cycles,0
-knn_scorer_compact-fast,power_mw,62.2074
-knn_scorer_compact-fast,setup_slack_ns,0.065091
-knn_scorer_compact-fast,synth_cells,18722
+knn_scorer_compact-fast,power_mw,62.1323
+knn_scorer_compact-fast,setup_slack_ns,0.062021
+knn_scorer_compact-fast,synth_cells,19086
 knn_scorer_compact-fast,timed_endpoints,21676
-knn_scorer_compact-fast,wire_length_um,212283
+knn_scorer_compact-fast,wire_length_um,215591
 knn_scorer_compact_fast,bench_cycles_per_pixel,8
 knn_scorer_compact_fast,bench_lanes,8
 knn_scorer_compact_fast,bench_latency_cycles,15
 knn_scorer_compact_fast,bench_workload_end_ns,9513.28
 knn_scorer_compact_fast,bench_workload_start_ns,2589.38
-knn_scorer_compact_fast,cell_area_um2,3347.7
+knn_scorer_compact_fast,cell_area_um2,3404.09
 knn_scorer_compact_fast,core_area_um2,12448.2
 knn_scorer_compact_fast,die_area_um2,13456.6
 knn_scorer_compact_fast,excepted_endpoints,0
 knn_scorer_compact_fast,exceptions,2
-knn_scorer_compact_fast,hold_slack_ns,0.010626
+knn_scorer_compact_fast,hold_slack_ns,0.009991
 knn_scorer_compact_fast,latency_excess_cycles,-7
 knn_scorer_compact_fast,latency_spread_cycles,0
 knn_scorer_compact_fast,period_ns,0.833
 knn_scorer_compact_fast,pixel_period_excess_cycles,0
 knn_scorer_compact_fast,pixel_rate_mpixel_s,150.06
-knn_scorer_compact_fast,power_mw,70.225
-knn_scorer_compact_fast,setup_slack_ns,0.02759
-knn_scorer_compact_fast,synth_cells,18722
+knn_scorer_compact_fast,power_mw,70.1406
+knn_scorer_compact_fast,setup_slack_ns,0.024521
+knn_scorer_compact_fast,synth_cells,19086
 knn_scorer_compact_fast,timed_endpoints,21676
-knn_scorer_compact_fast,wire_length_um,212283
+knn_scorer_compact_fast,wire_length_um,215591
 knn_scorer_fast,bench_cycles_per_pixel,8
 knn_scorer_fast,bench_lanes,8
 knn_scorer_fast,bench_latency_cycles,15
