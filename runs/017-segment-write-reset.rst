@@ -153,6 +153,9 @@ f5127f9 (the commits after it up to these runs change documents only):
 
 All are the released digests.
 
+The rehearsal of continuous integration on a clean clone of commit f128448, with an empty ``HOME``, ran
+``.ci/run``: ``make ci`` passed 22 of 22 steps (the new ``mutant-benches-four-lanes`` among them) in 1,061 s.
+
 Not run
 -------
 

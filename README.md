@@ -62,7 +62,7 @@ outline. Figures marked *estimate* rest on the SRAM's typical-only views.
 | 1.1, the base layers of the fix | `base` | 1bd5678 | 010 | `d2e78f44...` |
 | 1.0 | none | 6ef9f56 | 009 | |
 
-Every released layout rebuilt to its final DEF with this commit's Makefile (run 017). Each release's figures,
+Every released layout rebuilt to its final DEF with the Makefile of commit f5127f9 (run 017). Each release's figures,
 pictures and checks are in [doc/releases.rst](doc/releases.rst), and every run in [runs/](runs/runs.rst).
 
 ## Open
@@ -77,10 +77,11 @@ pictures and checks are in [doc/releases.rst](doc/releases.rst), and every run i
   judged by the clock-gate rule ([runs/016](runs/016-mutant-survivors.rst)).
 - The planted power-up fault shows in gate-level simulation only at a core reset in traffic, and the standard
   grade's configuration has no planted faults ([doc/releases.rst](doc/releases.rst)).
-- Releases 1.2 to 3.2 carry the `SEGMENT` fault that release 3.3 repairs, and `ID` (held at 0x4B4E0803 by the
-  locked bench) does not tell them apart. Their configurations judge `rtl/`, now release 3.3's, so they were not
-  signed off again; `base` and `respin` are not signed off. The layouts `fast` and `compact` of `rtl/` are not
-  laid out as releases ([runs/017](runs/017-segment-write-reset.rst)).
+- Releases 1.0 to 3.2 carry the `SEGMENT` fault that release 3.3 repairs, and `ID` (held at 0x4B4E0803 by the
+  locked bench) does not tell releases 1.2 to 3.3 apart. The configurations of releases 1.2 to 3.2 judge `rtl/`,
+  now release 3.3's, so they were not signed off again; `base` and `respin` are not signed off. `LAYOUT=fast` and
+  `LAYOUT=compact` without `RTL_RELEASE=3.2` lay out `rtl/` on the older dies, and neither is a release
+  ([runs/017](runs/017-segment-write-reset.rst)).
 - The register-port reset bench runs on the RTL only, at eight lanes in sign-off and at four in `make ci`.
 - The `scan_en` tree spreads 228 ps at SS on the standard die, left as built ([doc/releases.rst](doc/releases.rst)).
 
@@ -93,7 +94,7 @@ holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (21 steps in 19 min 22 s on a clean clone of commit 68fd524): model checks, the bench from 65 power-up states, the mutant benches, coverage and mutants, and the default, fast and compact layouts through placement with their early sign-off, equivalence and floorplan checks |
+| `make ci` | The test command (22 steps in 17 min 41 s on a clean clone of commit f128448): model checks, the bench from 65 power-up states, the mutant benches at eight and four lanes, coverage and mutants, and the default, fast and compact layouts through placement with their early sign-off, equivalence and floorplan checks |
 | `make signoff` | The layout as far as its inputs changed, `signoff run signoff/knn_scorer_compact_fast.toml`, then the project's checks (`make own-checks`); `signoff run signoff/knn_scorer_compact_fast_standard.toml` judges the same die at the standard grade |
 | `make finish LAYOUT=... RTL_RELEASE=3.2` | An earlier release's layout in `build/release_3_2/`: `compact_fast` (3.1, 3.2), `compact` (3.0), `fast` (2.0, 2.1); `make eco-synth eco LAYOUT=eco` builds releases 1.1 and 1.2 |
 | `make mutant-benches` | Each patch of `tests/mutants/` that names a bench, applied to a copy of `rtl/`, must fail that bench, which must pass `rtl/`; `make mutant-benches-four-lanes` runs the register-port reset bench at four lanes |
